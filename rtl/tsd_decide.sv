@@ -169,6 +169,11 @@ module tsd_decide (
   // decision pipeline
   logic [23:0] rate;
   logic [7:0] rdmult_byte;
+  logic factor_valid;
+  logic factor_high;
+  logic [1:0] factor_option;
+  logic [23:0] factor_rate;
+  logic [7:0] factor_rdmult;
   logic part_valid;
   logic part_high;
   logic [1:0] part_option;
@@ -521,10 +526,12 @@ module tsd_decide (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      factor_valid <= 1'b0;
       part_valid <= 1'b0;
       cost_valid <= 1'b0;
     end else begin
-      part_valid <= block_state == BLOCK_DECIDE;
+      factor_valid <= block_state == BLOCK_DECIDE;
+      part_valid <= factor_valid;
       cost_valid <= part_valid && part_high;
     end
   end
@@ -543,10 +550,15 @@ module tsd_decide (
   // ((rate * rdmult + 128) >> 8) + dist
   assign cost_total = {9'b0, product_low} + {1'b0, part, 8'b0} + {1'b0, part_dist, 8'b0} + 41'd128;
 
+  // the factors are registered ahead of the multiplier, away from the option select
   always_ff @(posedge clk) begin
-    part_option <= option;
-    part_high <= option_high;
-    part <= rate * rdmult_byte;
+    factor_option <= option;
+    factor_high <= option_high;
+    factor_rate <= rate;
+    factor_rdmult <= rdmult_byte;
+    part_option <= factor_option;
+    part_high <= factor_high;
+    part <= factor_rate * factor_rdmult;
 
     if (!part_high) begin
       product_low <= part;

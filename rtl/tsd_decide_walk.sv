@@ -54,6 +54,9 @@ module tsd_decide_walk #(
   logic [9:0] band0;
   logic row_end;
   logic block_end;
+  logic term_valid_q;
+  logic [9:0] band0_q;
+  logic [19:0] rest_q;
 
   // band-0 context
   always_comb begin
@@ -109,17 +112,22 @@ module tsd_decide_walk #(
     end
   end
 
-  // rate term, zero when idle
+  // rate term, zero when idle. The band-0 cost is chosen in one cycle and added in the next, so that the
+  // adder stays off the wires from the result streams.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      term_valid_q <= 1'b0;
       pending <= 1'b0;
     end else begin
-      pending <= result_valid;
+      term_valid_q <= result_valid;
+      pending <= result_valid || term_valid_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    term <= result_valid ? {11'b0, band0} + {1'b0, result.rest} : '0;
+    band0_q <= result_valid ? band0 : '0;
+    rest_q <= result_valid ? result.rest : '0;
+    term <= {11'b0, band0_q} + {1'b0, rest_q};
   end
 
 endmodule

@@ -4,8 +4,9 @@ module tb_hubli_tsd;
 
   // lane count of hubli_tsd's default; a mismatch shows as a workload faster than the lane bound
   localparam int LANES = 4;
+  // one chroma lane for each candidate at every setting, the rest walk luma
   localparam int LUMA_LANES = LANES - 2;
-  localparam int CHROMA_LANES = (LANES - 2) / 2;
+  localparam int CHROMA_LANES = 2;
   localparam int LANE_BOUND = (8192 / LUMA_LANES > 4096 / CHROMA_LANES) ? 8192 / LUMA_LANES : 4096 / CHROMA_LANES;
 
   localparam int STREAM_DEPTH = 16384;
