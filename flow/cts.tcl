@@ -1,0 +1,183 @@
+source flow/setup.tcl
+source flow/report.tcl
+load_stage 6_place_detail
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The platform prices clock wires as the lower layers (51 ohm/um); the tree runs on M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# Sign-off asks for a buffer between every switching port and the logic. The legalizing below places them.
+buffer_ports
+
+# Clock gates go within 12 um of the nearest bump row, short of the floorplan's 15 um, so that legalizing keeps them
+# inside it.
+set gate_reach 12.0
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set offset {}
+    foreach row [bump_rows] {
+        if {$offset eq "" || abs($y - $row) < abs($offset)} { set offset [expr {$y - $row}] }
+    }
+    if {abs($offset) <= $gate_reach} continue
+    set shift [expr {($offset > 0 ? $gate_reach : -$gate_reach) - $offset}]
+    lassign [$inst getLocation] x origin_y
+    $inst setLocation $x [expr {$origin_y + round($shift * $dbu)}]
+    incr gates_moved
+}
+detailed_placement
+
+# The macros are clocked from the register tree after it is built, so that the tree builder does not give them
+# a tree of their own.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        [$inst findITerm clk] disconnect
+        lappend macros $inst
+    }
+}
+
+set clock_buffers {BUFx12f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -max_skew 25 -max_slew 55
+estimate_parasitics -placement
+
+# Macro clock taps. Each macro gets a buffer beside its clock pin, fed from a nearby branch of the free-running tree
+# that arrives early enough; delay buffers in front of it then bring the pin to about 60 ps ahead of the registers'
+# mean, which meets the macros' hold without hold buffers on their inputs.
+set macro_lead 60.0
+set tap_buffer BUFx4f_ASAP7_75t_SL
+set delay_buffer BUFx2_ASAP7_75t_SL
+set delay_step 15.0
+set tap_reach 50.0
+set target [expr {[mean [dict values [clock_arrivals [clock_sinks] max]]] - $macro_lead}]
+
+set taps {}
+foreach entry [clock_cells clk] {
+    lassign $entry inst depth gated
+    if {$gated} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+    }
+    set time [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
+    lassign [$inst getLocation] x y
+    lappend taps [list [$output getNet] $time [um $x] [um $y]]
+}
+
+# The latest tap near the pin that leaves room for the buffers, the nearest of those within 5 ps of it. Where the
+# near taps are all early, as by the clock port, the reach doubles before delay buffers make up the rest.
+proc pick_tap {x y latest} {
+    set best {}
+    for {set reach $::tap_reach} {$reach <= 8 * $::tap_reach} {set reach [expr {2 * $reach}]} {
+        set near {}
+        foreach tap $::taps {
+            lassign $tap net time tap_x tap_y
+            set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+            if {$distance <= $reach && $time <= $latest} {
+                lappend near [list $tap $time $distance]
+            }
+        }
+        if {![llength $near]} continue
+        set latest_time [lindex [lsort -real -decreasing -index 1 $near] 0 1]
+        set close [lmap item $near { expr {[lindex $item 1] >= $latest_time - 5.0 ? $item : [continue]} }]
+        set best [lindex [lsort -real -index 2 $close] 0 0]
+        if {$latest - $latest_time <= 40.0} break
+    }
+    if {$best eq ""} {
+        error "cts: no clock tap arrives by $latest ps"
+    }
+    return $best
+}
+
+set macro_tap {}
+foreach inst $macros {
+    set iterm [$inst findITerm clk]
+    set pin [$iterm getBBox]
+    set macro_box [$inst getBBox]
+    set pin_x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    if {$pin_x > [um [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]]} {
+        set x [expr {[um [$macro_box xMax]] + 1.5}]
+    } else {
+        set x [expr {[um [$macro_box xMin]] - 2.5}]
+    }
+    set tap [pick_tap $x $y [expr {$target - 25.0}]]
+    $iterm connect [lindex $tap 0]
+    insert_buffer -buffer_cell $tap_buffer -load_pins [get_pins [$inst getName]/clk] -location [list $x $y] \
+        -buffer_name macro_clock -net_name macro_clock
+    dict set macro_tap [$inst getName] [list $x $y [[[$iterm getNet] getFirstOutput] getInst]]
+}
+
+for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    dict for {name entry} $macro_tap {
+        lassign $entry x y first
+        set error [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $target}]
+        if {$error < -8.0} {
+            set count [expr {min(8, max(1, int(-$error / $delay_step)))}]
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$first getName]/A] \
+                    -location [list $x [expr {$y + 1.0}]] -buffer_name macro_clock_delay -net_name macro_clock_delay
+                set first [[[[$first findITerm A] getNet] getFirstOutput] getInst]
+            }
+            dict set macro_tap $name [list $x $y $first]
+            incr changed
+        } elseif {$error > 8.0} {
+            set input [$first findITerm A]
+            set time [get_property [get_pins [$first getName]/A] arrival_max_rise]
+            $input disconnect
+            $input connect [lindex [pick_tap $x $y [expr {$time - $error - 15.0}]] 0]
+            incr changed
+        }
+    }
+    if {!$changed} break
+}
+foreach inst $macros {
+    set net [[$inst findITerm clk] getNet]
+    while {[string match macro_clock* [$net getName]]} {
+        set driver [[$net getFirstOutput] getInst]
+        set_dont_touch [$driver getName]
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# port budgets now count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+set report [open $flow_dir/7_cts.rpt w]
+puts $report "clock gates moved toward a bump row: $gates_moved"
+puts $report "after the tree"
+report_slack $report
+flush $report
+
+repair_timing -setup -setup_margin 0
+
+set hold_margin 10.0
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+
+detailed_placement
+check_placement -verbose
+connect_supply
+estimate_parasitics -placement
+
+puts $report "after repair: $hold_buffers hold buffers"
+report_slack $report
+report_cells $report
+report_clock_tree $report
+close $report
+
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    > $flow_dir/7_cts.paths
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+    >> $flow_dir/7_cts.paths
+report_design_area
+save_stage 7_cts
