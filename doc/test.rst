@@ -1,0 +1,100 @@
+Netlist checks
+==============
+
+Besides the self-checking bench of the RTL, two short simulations check what synthesis and layout add to
+``hubli_tsd``. The scan shift check runs every chain of a stitched netlist, and the reset check shows that no control
+output is unknown after a reset is released. Both run in the simulator's four-state mode. A netlist is simulated
+with the kit's behavioural cell models and without timing. The kit models the RVT cells only, so each LVT and SLVT
+cell takes the model of its RVT twin, and the macros take the project's models in ``tb/models``.
+
+Scan shift
+----------
+
+The testbench ``tb/tb_scan_shift.sv`` holds ``test_mode`` and ``scan_en`` high and pulses ``clk`` and ``pclk``
+together. Each chain gets a pseudo-random pattern of its own (a 32-bit LFSR with a seed for each chain), which is
+shifted for twice the length of the longest chain plus 24 shifts. The kit's scan flop has only an inverted output,
+so every flop inverts. Bit ``c`` of ``scan_out`` must therefore give back the bit of ``scan_in`` that entered exactly
+as many shifts earlier as chain ``c`` has flops, inverted when that count is odd. Every output is compared from
+the first shift at which its chain is full.
+
+In the last 24 shifts, every flop is also compared with the bit that its place in the chain list gives it. A chain
+list whose order differs from the netlist fails here even where the output is right. The chain lengths, the order
+and the flop names come from the chain list that the scan stitch writes, and ``tb/scan_taps.py`` turns it into
+taps on the flop outputs for the testbench.
+
+A failing chain is reported with its number, the first shift at which the output was wrong, and the first flop
+that held a wrong value, by place and name.
+
+Reset check
+-----------
+
+The testbench ``tb/tb_reset_x.sv`` starts the design from unknown state and runs about 950 ``clk`` cycles
+(95 ``pclk`` cycles) with the clocks at their rated frequencies. The residual stream stays idle and ``dec_ready`` is
+held low, so a valid flag without a reset would keep its unknown value.
+
+=====================================  =====================================================================
+step                                   stimulus
+=====================================  =====================================================================
+both resets                            ``rst_n`` and ``presetn`` low for 60 ns, released about 5 ns apart
+register traffic                       reads of ``ID``, ``STATUS``, ``CTRL``, ``SEG_STEP[0]`` and ``BIST_RESULT``, writes of ``CTRL`` and ``SEG_STEP[0]``
+core reset alone                       ``rst_n`` low for 80 ``clk`` cycles, with a ``SNAPSHOT`` read (refused) during it
+APB reset alone                        ``presetn`` low for four ``pclk`` edges, then reads of ``CTRL`` and ``ID``
+both resets again                      both low for 31 ns, released together, then reads of ``ID`` and ``STATUS``
+=====================================  =====================================================================
+
+From the first release of each reset to the end of the run, the outputs in the table below must be 0 or 1 at every
+edge of their clock. The design's own assertions are enabled from the first release, since the reset synchronizers
+hold unknown values before it.
+
+=================  =======  ====================================================
+output             clock    condition
+=================  =======  ====================================================
+``res_ready``      clk      always
+``dec_valid``      clk      always
+``dec_data``       clk      while ``dec_valid`` is high
+``apb_pready``     pclk     always
+``apb_pslverr``    pclk     always
+``apb_prdata``     pclk     at the completion of every read
+=================  =======  ====================================================
+
+``scan_out`` is not checked, because in operation it carries the last flop of each chain, which may be a data
+register without a reset. Every read of ``ID`` must also return its value, and every access must complete.
+
+The check runs on the RTL, on the synthesized netlist and on the latest layout netlist, which is the routed one once
+it exists and the stitched one before.
+
+Running the checks
+------------------
+
+======================  ===============================================================  ===========
+target                  inputs                                                           time
+======================  ===============================================================  ===========
+``scan-shift``          layout netlist and chain list                                    about 30 s
+``reset-x``             RTL, synthesized netlist, layout netlist                         about 5 s
+``reset-x-rtl``         RTL                                                              1 s
+``reset-x-synth``       synthesized netlist                                              1 s
+``reset-x-layout``      layout netlist                                                   2 s
+``scan-shift-bad``      ``tests/cases/scan_shift_bad``                                   1 s
+``reset-x-bad``         ``tests/cases/reset_x_bad``                                      1 s
+======================  ===============================================================  ===========
+
+A target remakes its inputs first when they are out of date, as the other flow targets do. The variables
+``LAYOUT_NETLIST`` and ``SCAN_CHAINS`` take another netlist or chain list, and ``SIM_DIR`` another output folder
+(``build/sim`` by default). A passing run prints its summary line, and a failing run prints its ``FAIL`` lines.
+
+Bad cases
+---------
+
+Each check must fail on a small planted fault, and the targets that end in ``-bad`` pass only when the run fails
+with exactly the faults listed in the case's ``expected.txt``.
+
+==================  ======================================================  ====================================
+case                planted fault                                           reported
+==================  ======================================================  ====================================
+``scan_shift_bad``  a netlist of 16 short chains in which the second flop   chain 6 at its output and at flop 1,
+                    of chain 6 takes its scan input from a tie cell, and    chain 11 at flop 1 or 2
+                    a chain list that swaps flops 1 and 2 of chain 11
+``reset_x_bad``     a small stand-in for ``hubli_tsd`` with the real        ``dec_valid`` and ``res_ready``,
+                    reset synchronizers and a one-beat buffer whose valid   which follows it
+                    flop has no reset
+==================  ======================================================  ====================================
