@@ -28,6 +28,10 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Aim at 80% of the period with the 5% derate of sign-off: placement adds long wires across the strip, and its
+# repair resizes and buffers but does not rebuild an adder that was mapped as a ripple chain.
+set_layout_estimate -figures {aim 0.8 derate 0.05}
+
 synthesize -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
