@@ -173,6 +173,8 @@ proc report_unit_slack {report} {
     set worst {}
     set failing {}
     foreach pin [sta::endpoints] {
+        # cell outputs that drive nothing (a full adder's unused carry) count as ends too; they are no checks
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} continue
         set slack [get_property $pin slack_max]
         if {$slack eq "" || abs($slack) > 1e6} continue
         set name [get_full_name $pin]
