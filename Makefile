@@ -15,6 +15,7 @@ TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
 LEFS = $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 
 include tools/flow.mk
+include tools/sim.mk
 
 .PHONY: synth floorplan pdn place cts route gds check-floorplan check-floorplan-bad ir-early picture place-ci eqcheck FORCE
 .DELETE_ON_ERROR:
@@ -118,7 +119,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # equivalence, and sign-off's early constraint check on the placed design. Results are counted on the last line.
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/hubli_tsd.toml
-CI_CHECKS = ci-model ci-bench place-ci check-floorplan-bad ci-early
+CI_CHECKS = ci-model ci-bench place-ci check-floorplan-bad ci-early scan-shift scan-shift-bad reset-x-rtl reset-x-bad
 
 .PHONY: ci $(CI_CHECKS) bench signoff
 ci:
