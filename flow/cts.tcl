@@ -4,9 +4,10 @@ load_stage 6_place_detail
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
-# The platform prices clock wires as the lower layers (51 ohm/um); the tree runs on M5 (19 ohm/um).
+# The platform prices clock wires as the lower layers (51 ohm/um). The tree is priced as M5 (19 ohm/um) and routed
+# on M5 to M7 to match.
 set_wire_rc -clock -layer M5
 
 # Sign-off asks for a buffer between every switching port and the logic. The legalizing below places them.
@@ -157,19 +158,16 @@ puts $report "after the tree"
 report_slack $report
 flush $report
 
+# Hold is repaired once, on the global routes. Repaired here as well, on placement estimates, the two repairs
+# together added 15,700 hold buffers (runs/004).
 repair_timing -setup -setup_margin 0
-
-set hold_margin 10.0
-set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
 detailed_placement
 check_placement -verbose
 connect_supply
 estimate_parasitics -placement
 
-puts $report "after repair: $hold_buffers hold buffers"
+puts $report "after setup repair"
 report_slack $report
 report_cells $report
 report_clock_tree $report

@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 load_stage 8_route_global
 
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Decap and fill cells go in ahead of the router, which then sees the decaps' M1. A gap takes cells of the threshold
 # voltage beside it, so each kind is given in all three.

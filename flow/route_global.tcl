@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 load_stage 7_cts
 
 set block [ord::get_db_block]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 # M2 and M3 keep a quarter of their tracks for pin access. Over the macro row only M6 runs east to west, and the
 # first global route of the front end overflowed there (runs/004), so the upper layers keep a tenth.
 set_global_routing_layer_adjustment M2-M3 0.25
