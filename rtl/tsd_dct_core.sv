@@ -38,7 +38,16 @@ module tsd_dct_core #(
   localparam int W5 = WIDE ? 20 : 18;
   localparam int WB = WIDE ? 20 : 18;
   localparam int DW = WIDE ? 19 : 18;
-  localparam int STAGES = 7;
+
+  // Each level has a butterfly stage and a rotation stage. The wide engine adds the outer butterfly and
+  // rotation in front and the level-32 merge before rounding.
+  localparam int L16 = WIDE ? 2 : 0;
+  localparam int L8 = L16 + 2;
+  localparam int L4 = L16 + 4;
+  localparam int L2 = L16 + 6;
+  localparam int MERGE = L16 + 8;
+  localparam int PREFIX = L16 + 9;
+  localparam int STAGES = WIDE ? L16 + 13 : L16 + 12;
 
   localparam logic [2:0] SELECT_SUM = 3'd0;
   localparam logic [2:0] SELECT_ROTATE = 3'd1;
@@ -51,8 +60,8 @@ module tsd_dct_core #(
   localparam logic [1:0] LOAD_SUM = 2'd1;
   localparam logic [1:0] LOAD_ROTATE = 2'd2;
   localparam logic [1:0] SOURCE_HELD = 2'd0;
-  localparam logic [1:0] SOURCE_A = 2'd1;
   localparam logic [1:0] SOURCE_B = 2'd2;
+  localparam logic [1:0] SOURCE_OUTER = 2'd3;
 
   // round(16384 * cos(k * pi / 64))
   function automatic int cospi(input int k);
@@ -91,10 +100,88 @@ module tsd_dct_core #(
     endcase
   endfunction
 
-  function automatic logic signed [31:0] rotate(input logic signed [31:0] d, input int c);
-    return 32'((40'(d) * 40'(c) + 40'sd4096) >>> 13);
+  // canonical signed digits of a constant: the count, and digit d as its position times two plus its sign
+  function automatic int csd_count(input int c);
+    int v;
+    int n;
+    v = c;
+    n = 0;
+    for (int i = 0; i < 20; i++) begin
+      if (v % 2 != 0) begin
+        n++;
+        v = v - (2 - v % 4);
+      end
+      v = v / 2;
+    end
+    return n;
   endfunction
 
+  function automatic int csd_digit(input int c, input int d);
+    int v;
+    int n;
+    int found;
+    v = c;
+    n = 0;
+    found = 0;
+    for (int i = 0; i < 20; i++) begin
+      if (v % 2 != 0) begin
+        if (n == d) begin
+          found = 2 * i + ((v % 4 == 3) ? 1 : 0);
+        end
+        n++;
+        v = v - (2 - v % 4);
+      end
+      v = v / 2;
+    end
+    return found;
+  endfunction
+
+  function automatic int csd_negatives(input int c);
+    int n;
+    n = 0;
+    for (int d = 0; d < csd_count(c); d++) begin
+      n += csd_digit(c, d) % 2;
+    end
+    return n;
+  endfunction
+
+  // rows left after some levels of 3:2 compression, and the levels down to two rows
+  function automatic int rows_after(input int rows, input int levels);
+    int n;
+    n = rows;
+    for (int l = 0; l < levels; l++) begin
+      n = 2 * (n / 3) + n % 3;
+    end
+    return n;
+  endfunction
+
+  function automatic int tree_levels(input int rows);
+    int n;
+    int l;
+    n = rows;
+    l = 0;
+    for (int i = 0; i < 10; i++) begin
+      if (n > 2) begin
+        n = 2 * (n / 3) + n % 3;
+        l++;
+      end
+    end
+    return l;
+  endfunction
+
+  // Rotations: 16 of the outer level, 8 at level 16, 4 each at levels 8, 4 and 2, and the two DC lanes.
+  localparam int ROTATIONS = 38;
+  localparam int PW = 34;
+
+  function automatic int rotation_constant(input int i);
+    if (i < 16) return cospi(2 * i + 1);
+    if (i < 24) return cospi(4 * (i - 16) + 2);
+    if (i < 28) return cospi(8 * (i - 24) + 4);
+    if (i < 32) return cospi(16 * ((i - 28) % 2) + 8);
+    return 11585;
+  endfunction
+
+  // The range test looks at the upper bits alone, which keeps a comparator off the rounding adder.
   function automatic logic [15:0] round_clip(input logic signed [WB-1:0] v, input logic [1:0] shift);
     logic signed [WB:0] r;
     case (shift)
@@ -102,17 +189,26 @@ module tsd_dct_core #(
       2'd2: r = ((WB+1)'(v) + (WB+1)'(2)) >>> 2;
       default: r = (WB+1)'(v);
     endcase
-    if (r > (WB+1)'(32767)) begin
+    if (!r[WB] && r[WB-1:15] != '0) begin
       return 16'h7fff;
-    end else if (r < -(WB+1)'(32768)) begin
+    end else if (r[WB] && r[WB-1:15] != '1) begin
       return 16'h8000;
     end
     return r[15:0];
   endfunction
 
   typedef struct packed {
+    logic single;
+    logic even;
+    logic odd;
+    logic hold;
+    logic merge;
+    logic flush;
+  } roles_t;
+
+  typedef struct packed {
     logic four;
-    logic [2:0] role;
+    roles_t role;
     logic [1:0] shift;
     logic [TAG_W-1:0] tag;
   } control_t;
@@ -120,8 +216,19 @@ module tsd_dct_core #(
   logic [STAGES-1:0] valid_q;
   logic [STAGES-1:0] stage_gclk;
   control_t control [STAGES+1];
+  roles_t in_roles;
 
-  assign control[0] = '{four: in_four, role: in_role, shift: in_shift, tag: in_tag};
+  // roles travel one-hot, so no stage decodes them
+  assign in_roles = '{
+    single: in_role == ROLE_SINGLE,
+    even: in_role == ROLE_EVEN,
+    odd: in_role == ROLE_ODD,
+    hold: in_role == ROLE_HOLD,
+    merge: in_role == ROLE_MERGE,
+    flush: in_role == ROLE_FLUSH
+  };
+
+  assign control[0] = '{four: in_four, role: in_roles, shift: in_shift, tag: in_tag};
 
   // one gate per stage, open while the stage takes a valid op
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
@@ -141,119 +248,287 @@ module tsd_dct_core #(
     assign control[s+1] = control_q;
   end
 
+  // Each rotation is (x * c + round) >> shift, bits shift to shift + 19. The rows of the constant's signed
+  // digits meet in a tree of 3:2 compressors, and only the carry of the bits below the shift is formed;
+  // the upper bits select between sums with and without a carry in. No carry chain is then longer than
+  // the shift, whatever adders synthesis picks.
+  logic signed [19:0] rotation_in [ROTATIONS];
+  logic [19:0] rotation_out [ROTATIONS];
+
+  for (genvar i = 0; i < ROTATIONS; i++) begin : g_rotation
+    localparam int C = rotation_constant(i);
+    localparam int D = csd_count(C);
+    localparam int R = D + 1;
+    localparam int LEVELS = tree_levels(R);
+    localparam int SHIFT = (i < 32) ? 13 : 14;
+    localparam int ROUND = (i < 36) ? 4096 : 8192;
+
+    if (i < 16 && !WIDE) begin : g_none
+      assign rotation_out[i] = '0;
+    end else begin : g_tree
+      logic [PW-1:0] x;
+      logic [PW-1:0] rows [R];
+      logic [PW-1:0] s;
+      logic [PW-1:0] c;
+      logic [SHIFT:0] low;
+      logic [10:0] middle [2];
+      logic [9:0] top [2];
+      logic carry_mid;
+
+      assign x = PW'(rotation_in[i]);
+
+      // a negative digit adds the complement, and the constant row adds its one back
+      for (genvar d = 0; d < D; d++) begin : g_digit
+        localparam int POSITION = csd_digit(C, d) / 2;
+
+        if (csd_digit(C, d) % 2 == 1) begin : g_negative
+          assign rows[d] = ~(x << POSITION);
+        end else begin : g_positive
+          assign rows[d] = x << POSITION;
+        end
+      end
+
+      assign rows[D] = PW'(ROUND + csd_negatives(C));
+
+      for (genvar l = 0; l < LEVELS; l++) begin : g_level
+        localparam int N = rows_after(R, l);
+        localparam int G = N / 3;
+        logic [PW-1:0] into [N];
+        logic [PW-1:0] out [rows_after(R, l + 1)];
+
+        for (genvar r = 0; r < N; r++) begin : g_into
+          if (l == 0) begin : g_rows
+            assign into[r] = rows[r];
+          end else begin : g_previous
+            assign into[r] = g_level[l-1].out[r];
+          end
+        end
+
+        for (genvar g = 0; g < G; g++) begin : g_group
+          assign out[2*g] = into[3*g] ^ into[3*g+1] ^ into[3*g+2];
+          assign out[2*g+1] = {(into[3*g][PW-2:0] & into[3*g+1][PW-2:0]) | (into[3*g][PW-2:0] & into[3*g+2][PW-2:0])
+                               | (into[3*g+1][PW-2:0] & into[3*g+2][PW-2:0]), 1'b0};
+        end
+
+        for (genvar r = 0; r < N - 3 * G; r++) begin : g_pass
+          assign out[2*G+r] = into[3*G+r];
+        end
+      end
+
+      assign s = g_level[LEVELS-1].out[0];
+      assign c = g_level[LEVELS-1].out[1];
+      assign low = {1'b0, s[SHIFT-1:0]} + {1'b0, c[SHIFT-1:0]};
+      assign middle[0] = {1'b0, s[SHIFT+:10]} + {1'b0, c[SHIFT+:10]};
+      assign middle[1] = {1'b0, s[SHIFT+:10]} + {1'b0, c[SHIFT+:10]} + 11'd1;
+      assign top[0] = s[SHIFT+10+:10] + c[SHIFT+10+:10];
+      assign top[1] = s[SHIFT+10+:10] + c[SHIFT+10+:10] + 10'd1;
+      assign carry_mid = low[SHIFT] ? middle[1][10] : middle[0][10];
+      assign rotation_out[i] = {carry_mid ? top[1] : top[0], low[SHIFT] ? middle[1][9:0] : middle[0][9:0]};
+    end
+  end
+
   // Outer level of 32 points into the held vector, and the level-16 input. Rotations at level 16 read
   // only the held vector, which keeps the input choice away from their multipliers. The pipe copies a
-  // 16-point vector into it with the op before the rotation.
+  // 16-point vector into it with the op before the rotation. An op that loads a rotation reads the held
+  // vector, as the pipe issues it, so the outer stages carry one vector per op.
   logic signed [HW-1:0] h [16];
   logic signed [HW-1:0] h_rotate [16];
+  logic [2:0] select;
 
   if (WIDE) begin : g_outer
+    logic signed [14:0] front_q [16];
+    logic signed [HW-1:0] current_q [16];
     logic signed [HW-1:0] held_q [16];
+    logic front_rotate_q;
+    logic front_loads_q;
+    logic current_loads_q;
+    logic [1:0] front_held_q;
+    logic [1:0] current_held_q;
+    logic [2:0] front_select_q;
+    logic [2:0] current_select_q;
     logic held_gclk;
 
-    tsd_clock_gate u_gate (
-      .clk(clk),
-      .en(advance && load != '0),
-      .test_en(test_en),
-      .gclk(held_gclk)
-    );
-
-    for (genvar n = 0; n < 16; n++) begin : g_lane
+    // outer butterfly
+    for (genvar n = 0; n < 16; n++) begin : g_front
       logic signed [14:0] sum;
       logic signed [14:0] diff;
 
       assign sum = 15'($signed(a[n])) + 15'($signed(b[15-n]));
       assign diff = 15'($signed(a[n])) - 15'($signed(b[15-n]));
 
-      always_ff @(posedge held_gclk) begin
-        case (load)
-          LOAD_SUM: held_q[n] <= HW'(sum);
-          LOAD_ROTATE: held_q[n] <= HW'(rotate(32'(diff), cospi(2 * n + 1)));
-          default: held_q[n] <= (source == SOURCE_B) ? HW'($signed(b[n])) : HW'($signed(a[n]));
-        endcase
-      end
-
-      assign h_rotate[n] = held_q[n];
-
-      // the first op of a 32-point transform takes the sums as they are formed
-      always_comb begin
-        case (source)
-          SOURCE_HELD: h[n] = held_q[n];
-          SOURCE_A: h[n] = HW'($signed(a[n]));
-          SOURCE_B: h[n] = HW'($signed(b[n]));
-          default: h[n] = HW'(sum);
-        endcase
+      always_ff @(posedge stage_gclk[0]) begin
+        if (load == LOAD_ROTATE) begin
+          front_q[n] <= diff;
+        end else if (load == LOAD_SUM || source == SOURCE_OUTER) begin
+          front_q[n] <= sum;
+        end else begin
+          front_q[n] <= (source == SOURCE_B) ? 15'($signed(b[n])) : 15'($signed(a[n]));
+        end
       end
     end
+
+    always_ff @(posedge stage_gclk[0]) begin
+      front_rotate_q <= (load == LOAD_ROTATE);
+      front_loads_q <= (load != '0);
+      front_held_q <= {2{source == SOURCE_HELD}};
+      front_select_q <= in_select;
+    end
+
+    // outer rotation
+    for (genvar n = 0; n < 16; n++) begin : g_current
+      assign rotation_in[n] = 20'(front_q[n]);
+
+      always_ff @(posedge stage_gclk[1]) begin
+        current_q[n] <= front_rotate_q ? HW'(rotation_out[n]) : HW'(front_q[n]);
+      end
+    end
+
+    always_ff @(posedge stage_gclk[1]) begin
+      current_loads_q <= front_loads_q;
+      current_held_q <= front_held_q;
+      current_select_q <= front_select_q;
+    end
+
+    // the vector of a loading op is held as it enters level 16
+    tsd_clock_gate u_gate (
+      .clk(clk),
+      .en(advance && valid_q[1] && current_loads_q),
+      .test_en(test_en),
+      .gclk(held_gclk)
+    );
+
+    always_ff @(posedge held_gclk) begin
+      held_q <= current_q;
+    end
+
+    for (genvar n = 0; n < 16; n++) begin : g_lane
+      assign h[n] = current_held_q[n / 8] ? held_q[n] : current_q[n];
+      assign h_rotate[n] = held_q[n];
+    end
+
+    assign select = current_select_q;
   end else begin : g_direct
     for (genvar n = 0; n < 8; n++) begin : g_lane
       assign h[n] = $signed(a[n]);
       assign h[8+n] = $signed(b[n]);
     end
 
+    for (genvar n = 0; n < 16; n++) begin : g_unused
+      assign rotation_in[n] = '0;
+    end
+
     assign h_rotate = h;
+    assign select = in_select;
   end
 
-  // level 16: butterfly and rotation, or a window of four or eight lanes
-  logic signed [W1-1:0] c0_q [8];
+  // level 16: butterfly, or a window of four or eight lanes
+  logic signed [HW:0] x16_q [8];
+  logic [7:0] x16_rotate_q;
 
-  for (genvar n = 0; n < 8; n++) begin : g_l16
-    logic signed [HW:0] sum;
-    logic signed [HW:0] diff;
-    logic signed [W1-1:0] next;
-
-    assign sum = (HW+1)'(h[n]) + (HW+1)'(h[15-n]);
-    assign diff = (HW+1)'(h_rotate[n]) - (HW+1)'(h_rotate[15-n]);
+  for (genvar n = 0; n < 8; n++) begin : g_x16
+    logic signed [HW:0] next;
 
     always_comb begin
       next = '0;
-      case (in_select)
-        SELECT_SUM: next = W1'(sum);
-        SELECT_ROTATE: next = W1'(rotate(32'(diff), cospi(4 * n + 2)));
+      case (select)
+        SELECT_SUM: next = (HW+1)'(h[n]) + (HW+1)'(h[15-n]);
+        SELECT_ROTATE: next = (HW+1)'(h_rotate[n]) - (HW+1)'(h_rotate[15-n]);
         default: begin
           for (int w = 0; w < 4; w++) begin
-            if (in_select[1:0] == 2'(w) && 4 * w + n < 16) begin
-              next = W1'(h[4*w+n]);
+            if (select[1:0] == 2'(w) && 4 * w + n < 16) begin
+              next = (HW+1)'(h[4*w+n]);
             end
           end
         end
       endcase
     end
 
-    always_ff @(posedge stage_gclk[0]) begin
-      c0_q[n] <= next;
+    always_ff @(posedge stage_gclk[L16]) begin
+      x16_q[n] <= next;
     end
   end
 
-  // level 8
+  always_ff @(posedge stage_gclk[L16]) begin
+    x16_rotate_q <= {8{select == SELECT_ROTATE}};
+  end
+
+  // level 16: rotation
+  logic signed [W1-1:0] c0_q [8];
+
+  for (genvar n = 0; n < 8; n++) begin : g_l16
+    assign rotation_in[16+n] = 20'(x16_q[n]);
+
+    always_ff @(posedge stage_gclk[L16+1]) begin
+      c0_q[n] <= x16_rotate_q[n] ? W1'(rotation_out[16+n]) : W1'(x16_q[n]);
+    end
+  end
+
+  // level 8: butterfly
+  logic signed [W2-1:0] x8_q [8];
+  logic [7:0] x8_four_q;
+  logic [3:0] c1_four_q;
+
+  always_ff @(posedge stage_gclk[L8-1]) begin
+    x8_four_q <= {8{control[L8-1].four}};
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_x8
+    always_ff @(posedge stage_gclk[L8]) begin
+      x8_q[n] <= x8_four_q[n] ? W2'(c0_q[n]) : W2'(c0_q[n]) + W2'(c0_q[7-n]);
+      x8_q[4+n] <= x8_four_q[4+n] ? W2'(c0_q[4+n]) : W2'(c0_q[n]) - W2'(c0_q[7-n]);
+    end
+  end
+
+  always_ff @(posedge stage_gclk[L8]) begin
+    c1_four_q <= {4{control[L8].four}};
+  end
+
+  // level 8: rotation
   logic signed [W2-1:0] c1_q [8];
 
   for (genvar n = 0; n < 4; n++) begin : g_l8
-    logic signed [W2-1:0] sum;
-    logic signed [W2-1:0] diff;
+    assign rotation_in[24+n] = 20'(x8_q[4+n]);
 
-    assign sum = W2'(c0_q[n]) + W2'(c0_q[7-n]);
-    assign diff = W2'(c0_q[n]) - W2'(c0_q[7-n]);
-
-    always_ff @(posedge stage_gclk[1]) begin
-      c1_q[n] <= control[1].four ? W2'(c0_q[n]) : sum;
-      c1_q[4+n] <= control[1].four ? W2'(c0_q[4+n]) : W2'(rotate(32'(diff), cospi(8 * n + 4)));
+    always_ff @(posedge stage_gclk[L8+1]) begin
+      c1_q[n] <= x8_q[n];
+      c1_q[4+n] <= c1_four_q[n] ? x8_q[4+n] : W2'(rotation_out[24+n]);
     end
   end
 
-  // level 4
+  // level 4: butterfly
+  logic signed [W3-1:0] x4_q [8];
+
+  for (genvar q = 0; q < 2; q++) begin : g_x4
+    for (genvar n = 0; n < 2; n++) begin : g_lane
+      always_ff @(posedge stage_gclk[L4]) begin
+        x4_q[4*q+n] <= W3'(c1_q[4*q+n]) + W3'(c1_q[4*q+3-n]);
+        x4_q[4*q+2+n] <= W3'(c1_q[4*q+n]) - W3'(c1_q[4*q+3-n]);
+      end
+    end
+  end
+
+  // level 4: rotation
   logic signed [W3-1:0] c2_q [8];
 
   for (genvar q = 0; q < 2; q++) begin : g_l4
     for (genvar n = 0; n < 2; n++) begin : g_lane
-      logic signed [W3-1:0] diff;
+      assign rotation_in[28+2*q+n] = 20'(x4_q[4*q+2+n]);
 
-      assign diff = W3'(c1_q[4*q+n]) - W3'(c1_q[4*q+3-n]);
-
-      always_ff @(posedge stage_gclk[2]) begin
-        c2_q[4*q+n] <= W3'(c1_q[4*q+n]) + W3'(c1_q[4*q+3-n]);
-        c2_q[4*q+2+n] <= W3'(rotate(32'(diff), cospi(16 * n + 8)));
+      always_ff @(posedge stage_gclk[L4+1]) begin
+        c2_q[4*q+n] <= x4_q[4*q+n];
+        c2_q[4*q+2+n] <= W3'(rotation_out[28+2*q+n]);
       end
+    end
+  end
+
+  // level 2: butterfly
+  logic signed [W4-1:0] x2_sum_q [4];
+  logic signed [W4-1:0] x2_diff_q [4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_x2
+    always_ff @(posedge stage_gclk[L2]) begin
+      x2_sum_q[p] <= W4'(c2_q[2*p]) + W4'(c2_q[2*p+1]);
+      x2_diff_q[p] <= W4'(c2_q[2*p]) - W4'(c2_q[2*p+1]);
     end
   end
 
@@ -263,105 +538,115 @@ module tsd_dct_core #(
   logic signed [DW-1:0] dc_q [2];
 
   for (genvar p = 0; p < 4; p++) begin : g_l2
-    logic signed [W4-1:0] sum;
-    logic signed [W4-1:0] diff;
+    assign rotation_in[32+p] = 20'(x2_diff_q[p]);
 
-    assign sum = W4'(c2_q[2*p]) + W4'(c2_q[2*p+1]);
-    assign diff = W4'(c2_q[2*p]) - W4'(c2_q[2*p+1]);
-
-    always_ff @(posedge stage_gclk[3]) begin
-      c3_q[2*p] <= (p % 2 == 0) ? sum : (sum >>> 1);
-      c3_q[2*p+1] <= W4'((40'(diff) * 40'sd11585 + 40'sd4096) >>> 14);
+    always_ff @(posedge stage_gclk[L2+1]) begin
+      c3_q[2*p] <= (p % 2 == 0) ? x2_sum_q[p] : (x2_sum_q[p] >>> 1);
+      c3_q[2*p+1] <= W4'(rotation_out[32+p]);
     end
 
     if (p % 2 == 0) begin : g_dc
-      always_ff @(posedge stage_gclk[3]) begin
-        dc_q[p/2] <= DW'((40'(sum) * 40'sd11585 + 40'sd8192) >>> 14);
+      assign rotation_in[36+p/2] = 20'(x2_sum_q[p]);
+
+      always_ff @(posedge stage_gclk[L2+1]) begin
+        dc_q[p/2] <= DW'(rotation_out[36+p/2]);
       end
     end
   end
 
-  // merges of levels 4 and 8, and the DC lanes
+  // Merges of levels 4 and 8, and the DC lanes. The running differences of the odd half are written out
+  // per lane, so each lane is one sum of at most three terms.
   logic signed [W5-1:0] c4_q [8];
-  logic signed [W5-1:0] x4 [8];
   logic signed [W5-1:0] merged [8];
+  logic [7:0] merge_four_q;
+  logic [1:0] merge_dc_q;
 
-  for (genvar q = 0; q < 2; q++) begin : g_m4
-    assign x4[4*q] = W5'(c3_q[4*q]);
-    assign x4[4*q+1] = W5'(c3_q[4*q+2]);
-    assign x4[4*q+2] = W5'(c3_q[4*q+1]);
-    assign x4[4*q+3] = W5'(c3_q[4*q+3]) - W5'(c3_q[4*q+2]);
+  always_ff @(posedge stage_gclk[MERGE-1]) begin
+    merge_four_q <= {8{control[MERGE-1].four}};
+    merge_dc_q[0] <= control[MERGE-1].role.single || control[MERGE-1].role.even;
+    merge_dc_q[1] <= control[MERGE-1].role.single && control[MERGE-1].four;
   end
 
   always_comb begin
-    logic signed [W5-1:0] u [4];
-    logic signed [W5-1:0] pair [4];
-    u[0] = x4[4] >>> 1;
-    for (int k = 1; k < 4; k++) begin
-      u[k] = x4[4+k];
+    logic signed [W5-1:0] x [8];
+    logic signed [W5-1:0] half;
+    for (int k = 0; k < 8; k++) begin
+      x[k] = W5'(c3_q[k]);
     end
-    pair[0] = u[0];
-    for (int k = 1; k < 4; k++) begin
-      pair[k] = u[k] - u[k-1];
-    end
-    for (int k = 0; k < 4; k++) begin
-      merged[2*k] = x4[k];
-      merged[2*k+1] = (k >= 2) ? pair[k] + pair[k-2] : pair[k];
-    end
-    if (control[4].four) begin
-      merged = x4;
-    end
-    if (control[4].role == ROLE_SINGLE || control[4].role == ROLE_EVEN) begin
-      merged[0] = W5'(dc_q[0]);
-    end
-    if (control[4].role == ROLE_SINGLE && control[4].four) begin
-      merged[4] = W5'(dc_q[1]);
-    end
+    half = x[4] >>> 1;
+
+    merged[0] = merge_dc_q[0] ? W5'(dc_q[0]) : x[0];
+    merged[1] = merge_four_q[1] ? x[2] : half;
+    merged[2] = merge_four_q[2] ? x[1] : x[2];
+    merged[3] = merge_four_q[3] ? x[3] - x[2] : x[6] - half;
+    merged[4] = merge_dc_q[1] ? W5'(dc_q[1]) : merge_four_q[4] ? x[4] : x[1];
+    merged[5] = merge_four_q[5] ? x[6] : x[5] - x[6] + half;
+    merged[6] = merge_four_q[6] ? x[5] : x[3] - x[2];
+    merged[7] = merge_four_q[7] ? x[7] - x[6] : x[7] - x[5] - half;
   end
 
-  always_ff @(posedge stage_gclk[4]) begin
+  always_ff @(posedge stage_gclk[MERGE]) begin
     c4_q <= merged;
   end
 
   // Running differences of levels 16 and 32 share one prefix network. Its first level subtracts for the
   // odd half of level 16, adds for the held half of level 32, and passes the lanes for the last op of
-  // level 32, whose even and odd lanes then sum separately.
-  logic signed [WB-1:0] prefix [8];
+  // level 32, whose even and odd lanes then sum separately. The first two levels form one sum of four
+  // terms per lane, and the third follows in the next stage.
+  logic signed [WB-1:0] p2_q [8];
   logic signed [WB-1:0] pf_q [8];
+  logic [7:0] lane_pass_q;
+  logic [7:0] lane_odd_q;
+  logic [7:0] lane_merge_q;
 
-  always_comb begin
-    logic signed [WB-1:0] u [8];
-    logic signed [WB-1:0] p1 [8];
-    logic signed [WB-1:0] p2 [8];
+  always_ff @(posedge stage_gclk[MERGE]) begin
+    lane_pass_q <= {8{control[MERGE].role.single || control[MERGE].role.even}};
+    lane_odd_q <= {8{control[MERGE].role.odd}};
+    lane_merge_q <= {8{control[MERGE].role.merge}};
+  end
 
-    u[0] = WB'(c4_q[0] >>> 1);
-    for (int k = 1; k < 8; k++) begin
-      u[k] = WB'(c4_q[k]);
-    end
-    for (int k = 0; k < 8; k++) begin
-      if (k == 0 || control[5].role == ROLE_MERGE) begin
-        p1[k] = u[k];
-      end else if (control[5].role == ROLE_ODD) begin
-        p1[k] = u[k] - u[k-1];
-      end else begin
-        p1[k] = u[k] + u[k-1];
+  for (genvar k = 0; k < 8; k++) begin : g_p2
+    logic signed [WB-1:0] u [4];
+    logic signed [WB-1:0] term [4];
+    logic [1:0] negated;
+    logic signed [WB-1:0] next;
+
+    // lanes k down to k-3, lane 0 halved
+    for (genvar j = 0; j < 4; j++) begin : g_term
+      if (k - j < 0) begin : g_none
+        assign u[j] = '0;
+      end else if (k - j == 0) begin : g_first
+        assign u[j] = WB'(c4_q[0] >>> 1);
+      end else begin : g_lane
+        assign u[j] = WB'(c4_q[k-j]);
       end
     end
-    for (int k = 0; k < 8; k++) begin
-      p2[k] = (k >= 2) ? p1[k] + p1[k-2] : p1[k];
+
+    // A difference adds the complement of its term, and the missing ones come in as the last term.
+    always_comb begin
+      term[0] = lane_pass_q[k] ? WB'(c4_q[k]) : u[0];
+      term[2] = lane_pass_q[k] ? '0 : u[2];
+      term[1] = (k < 1 || lane_pass_q[k] || lane_merge_q[k]) ? '0 : lane_odd_q[k] ? ~u[1] : u[1];
+      term[3] = (k < 3 || lane_pass_q[k] || lane_merge_q[k]) ? '0 : lane_odd_q[k] ? ~u[3] : u[3];
+      negated = lane_odd_q[k] ? 2'(k >= 1) + 2'(k >= 3) : 2'd0;
+      next = term[0] + term[1] + term[2] + term[3] + WB'(negated);
     end
-    for (int k = 0; k < 8; k++) begin
-      prefix[k] = (k >= 4) ? p2[k] + p2[k-4] : p2[k];
-    end
-    if (control[5].role == ROLE_SINGLE || control[5].role == ROLE_EVEN) begin
-      for (int k = 0; k < 8; k++) begin
-        prefix[k] = WB'(c4_q[k]);
-      end
+
+    always_ff @(posedge stage_gclk[PREFIX]) begin
+      p2_q[k] <= next;
     end
   end
 
-  always_ff @(posedge stage_gclk[5]) begin
-    pf_q <= prefix;
+  for (genvar k = 0; k < 8; k++) begin : g_prefix
+    if (k >= 4) begin : g_add
+      always_ff @(posedge stage_gclk[PREFIX+1]) begin
+        pf_q[k] <= control[PREFIX+1].role.single || control[PREFIX+1].role.even ? p2_q[k] : p2_q[k] + p2_q[k-4];
+      end
+    end else begin : g_pass
+      always_ff @(posedge stage_gclk[PREFIX+1]) begin
+        pf_q[k] <= p2_q[k];
+      end
+    end
   end
 
   // At level 32 the held prefix of the even half meets the sums of the odd half. The odd outputs leave
@@ -370,18 +655,19 @@ module tsd_dct_core #(
 
   if (WIDE) begin : g_merge
     logic signed [WB-1:0] kept_q [8];
+    logic signed [WB-1:0] value_q [8];
     logic kept_gclk;
 
     tsd_clock_gate u_gate (
       .clk(clk),
-      .en(advance && valid_q[5] && (control[6].role == ROLE_HOLD || control[6].role == ROLE_MERGE)),
+      .en(advance && valid_q[PREFIX+1] && (control[PREFIX+2].role.hold || control[PREFIX+2].role.merge)),
       .test_en(test_en),
       .gclk(kept_gclk)
     );
 
     always_ff @(posedge kept_gclk) begin
       for (int m = 0; m < 8; m++) begin
-        if (control[6].role == ROLE_HOLD) begin
+        if (control[PREFIX+2].role.hold) begin
           kept_q[m] <= pf_q[m];
         end else begin
           kept_q[m] <= kept_q[m] - ((m == 0) ? WB'(0) : pf_q[m-1]);
@@ -389,22 +675,26 @@ module tsd_dct_core #(
       end
     end
 
-    always_comb begin
+    always_ff @(posedge stage_gclk[PREFIX+2]) begin
       for (int m = 0; m < 8; m++) begin
-        case (control[6].role)
-          ROLE_MERGE: values[m] = pf_q[m] - kept_q[m];
-          ROLE_FLUSH: values[m] = kept_q[m];
-          default: values[m] = pf_q[m];
-        endcase
+        if (control[PREFIX+2].role.merge) begin
+          value_q[m] <= pf_q[m] - kept_q[m];
+        end else if (control[PREFIX+2].role.flush) begin
+          value_q[m] <= kept_q[m];
+        end else begin
+          value_q[m] <= pf_q[m];
+        end
       end
     end
+
+    assign values = value_q;
   end else begin : g_no_merge
     assign values = pf_q;
   end
 
-  always_ff @(posedge stage_gclk[6]) begin
+  always_ff @(posedge stage_gclk[STAGES-1]) begin
     for (int k = 0; k < 8; k++) begin
-      out_data[k] <= round_clip(values[k], control[6].shift);
+      out_data[k] <= round_clip(values[k], control[STAGES-1].shift);
     end
   end
 
@@ -417,7 +707,7 @@ module tsd_dct_core #(
     end
   end
 
-  assign out_valid = valid_q[STAGES-1] && control[STAGES].role != ROLE_HOLD;
+  assign out_valid = valid_q[STAGES-1] && !control[STAGES].role.hold;
   assign out_tag = control[STAGES].tag;
   assign busy = (valid_q != '0);
 

@@ -961,7 +961,10 @@ module tsd_xform #(
   assign row_ready = (band_ip_q != band_wp_q) && issue_band.loaded == band_words(issue_band.t, issue_band.chroma);
 
   // A column may start once the beats ahead of it drain in about the time its results take to arrive.
-  assign column_allowed = ({backlog_q, 1'b0} <= 7'(transform_steps(prep_head.t, 1'b1)) + 7'd17);
+  // That time follows the engine's depth, 15 stages in the wide engine and 12 in the narrow one.
+  localparam int ENGINE_STAGES = WIDE ? 15 : 12;
+
+  assign column_allowed = ({backlog_q, 1'b0} <= 7'(transform_steps(prep_head.t, 1'b1)) + 7'(ENGINE_STAGES + 10));
 
   // A row waits if the next column would be ready before the row's steps are done.
   assign column_soon = (prep_count_q != '0) && column_allowed && (prep_count_q == 2'd2 || walk_tile_q == '0)
