@@ -68,6 +68,9 @@ reason = "the core side sets the access result before it raises the acknowledge 
 
 # supply feed points on the M9 straps under each bump's landing, as flow/bumps.py finds them on the floorplan
 [power]
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 sources.VDD = [
     ["M9", 21.628, 46.385],
     ["M9", 21.628, 49.385],

@@ -150,6 +150,7 @@ module tb_hubli_tsd;
   int superblock_beat [SUPERBLOCK_DEPTH];
   int superblock_bsize [SUPERBLOCK_DEPTH];
   longint edge_cycle [SUPERBLOCK_DEPTH];
+  realtime edge_time [SUPERBLOCK_DEPTH];
 
   // residual stream
   int sent;
@@ -293,6 +294,7 @@ module tb_hubli_tsd;
     if (beat[0]) begin
       if (edges_seen < SUPERBLOCK_DEPTH) begin
         edge_cycle[edges_seen] = cycle;
+        edge_time[edges_seen] = $realtime;
       end
       edges_seen++;
     end else begin
@@ -626,6 +628,9 @@ module tb_hubli_tsd;
     $display("FIGURE steady_superblocks %0d", last);
     $display("FIGURE luma_lanes %0d", LUMA_LANES);
     $display("FIGURE chroma_lanes %0d", CHROMA_LANES);
+    // the steady window, which also gives the power-virus activity
+    $display("FIGURE steady_start_ns %0d", longint'(edge_time[0]));
+    $display("FIGURE steady_end_ns %0d", longint'(edge_time[last]));
     $display("steady %0.1f cycles per superblock against a lane bound of %0d", real'(steady_cycles(0, last)) / last, LANE_BOUND);
     if (steady_cycles(0, last) < longint'(LANE_BOUND) * last * 99 / 100) begin
       fail($sformatf("workload ran faster than the bound of %0d lanes, which the bench takes as the design's", LANES));
