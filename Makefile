@@ -16,8 +16,10 @@ LEFS = $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(for
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/targets.mk
 
-.PHONY: synth floorplan pdn place cts route gds check-floorplan check-floorplan-bad ir-early picture place-ci eqcheck FORCE
+.PHONY: synth floorplan pdn place cts route gds check-floorplan check-floorplan-bad check-targets check-targets-bad ir-early \
+	ir-maps picture place-ci eqcheck FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYN_DIR)/hubli_tsd.v $(SYN_DIR)/cells_by_unit.txt
@@ -50,6 +52,28 @@ check-floorplan-bad:
 	@while read -r expected; do grep -qxF "FAIL $$expected" $(FLOW_DIR)/check_floorplan_bad.txt \
 		|| { echo "check-floorplan-bad: not reported: $$expected"; exit 1; }; done < $(BAD_FLOORPLAN)/expected.txt
 	@echo "check-floorplan-bad: all planted faults reported"
+
+# targets that sign-off does not measure, on the routed design, the clock report and the drop analysis of a sign-off run
+CHECK_TARGETS = python3 flow/check_targets.py
+
+check-targets: $(FLOW_DIR)/1_floorplan.def $(TARGETS_DEF) $(FLOW_DIR)/clock_targets.rpt
+	$(CHECK_TARGETS) --start $(FLOW_DIR)/1_floorplan.def --final $(TARGETS_DEF) --ir $(TARGETS_SIGNOFF)/ir \
+		--clocks $(FLOW_DIR)/clock_targets.rpt $(LEFS)
+
+# The check must reject a small routed design with planted faults, and name each of them.
+BAD_TARGETS = tests/cases/targets_bad
+check-targets-bad:
+	@mkdir -p $(FLOW_DIR)
+	$(CHECK_TARGETS) --start $(BAD_TARGETS)/bad.def --final $(BAD_TARGETS)/bad.def --ir $(BAD_TARGETS)/ir \
+		--clocks $(BAD_TARGETS)/clocks.rpt $(LEFS) > $(FLOW_DIR)/check_targets_bad.txt; test $$? -eq 1
+	@while read -r expected; do grep -qxF "FAIL $$expected" $(FLOW_DIR)/check_targets_bad.txt \
+		|| { echo "check-targets-bad: not reported: $$expected"; exit 1; }; done < $(BAD_TARGETS)/expected.txt
+	@echo "check-targets-bad: all planted faults reported"
+
+# both rails' drop maps from the pin voltages of a sign-off run, scaled to the 2.4% limit
+ir-maps: $(TARGETS_SIGNOFF)/ir/VDD.voltage.csv $(TARGETS_SIGNOFF)/ir/VSS.voltage.csv flow/ir_map.py
+	python3 flow/ir_map.py $(TARGETS_SIGNOFF)/ir/VDD.voltage.csv VDD $(FLOW_DIR)/ir_signoff_VDD.png
+	python3 flow/ir_map.py $(TARGETS_SIGNOFF)/ir/VSS.voltage.csv VSS $(FLOW_DIR)/ir_signoff_VSS.png
 
 # Content stamps: a stamp holds the hashes of a step's inputs and is rewritten only when they change, so that a step
 # is remade when the content of its inputs changes, whatever their dates.
@@ -119,7 +143,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 # equivalence, and sign-off's early constraint check on the placed design. Results are counted on the last line.
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/hubli_tsd.toml
-CI_CHECKS = ci-model ci-bench place-ci check-floorplan-bad ci-early scan-shift scan-shift-bad reset-x-rtl reset-x-bad
+CI_CHECKS = ci-model ci-bench place-ci check-floorplan-bad ci-early scan-shift scan-shift-bad reset-x-rtl reset-x-bad check-targets-bad
 
 .PHONY: ci $(CI_CHECKS) bench signoff
 ci:
