@@ -76,3 +76,9 @@ $(FLOW_DIR)/eqcheck/report.json: $(FLOW_DIR)/5_scan_stitch.odb $(SYN_DIR)/ref.v
 		-e "s|@GOLDEN_X@|$$golden_x|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -n 20 run.log; exit 1; }
 	@grep -h Verdict $(EQ_DIR)/eqcheck.log | tail -n 1
+
+# hand-off views of the routed block, one corner a session
+define views
+	FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(FLOW_DIR)/views VIEW_CORNER=$(1) $(LAYPNR) -exit flow/views.tcl \
+		> $(FLOW_DIR)/views/$(1).log 2>&1 || { tail -n 20 $(FLOW_DIR)/views/$(1).log; exit 1; }
+endef
