@@ -429,14 +429,14 @@ Signals use M1 to M7, and M8 and M9 carry power only. The supply enters only fro
 layer      straps                           purpose
 =========  ===============================  ==================================================
 M1, M2     cell rails                       standard-cell supply
-M5         0.216 um every 10.8 um per rail  ties the cell rails down and feeds the macros' M4 pins
+M5         0.216 um every 5.4 um per rail   ties the cell rails down and feeds the macros' M4 pins
 M6         0.288 um every 18 um             sparse mesh and via stacks
 M7         0.544 um every 21.6 um           sparse mesh and via stacks
 M8         1.6 um every 6 um, east-west     spreads current along the strip
 M9         four 1.6 um straps per column    under each bump column, across the landing
 =========  ===============================  ==================================================
 
-The M5 straps are needed because an M1/M2 rail pair carrying the cells' current over 50 um between feeds would drop about 14 mV at mid-span, over the 11.2 mV allowed at clock cells.
+The M5 straps are needed because an M1/M2 rail pair carrying the cells' current over 50 um between feeds would drop about 14 mV at mid-span, over the 11.2 mV allowed at clock cells. They stand closer than that alone requires because a large clock buffer draws its current from a few microns of rail: with straps every 10.8 um per rail, clock buffers beside a macro edge, where the rails are fed from one side only, dropped up to 11.4 mV while the mean drop of the cells around them was about 2 mV.
 
 The limits are 3% static drop per rail at 1.25 times power-virus power and 2% at every clock buffer and clock gate. Drop is linear in current, so at the power-virus power itself the limits are 2.4% (16.8 mV) and 1.6% (11.2 mV) of 0.7 V. For the analysis each 256x256 macro draws 7 mW and each other macro 4 mW when accessed every cycle, 63 mW for the 12 macros at four lanes.
 

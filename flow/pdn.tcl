@@ -27,9 +27,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# The M1 and M2 rails are too resistive to run far between feeds, so M5 straps tie them down every 10.8 um for
-# each rail. Over the macros the same straps take the macros' M4 supply pins.
-add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 10.8 -offset 2.7
+# The M1 and M2 rails are too resistive to run far between feeds, so M5 straps tie them down every 5.4 um for
+# each rail. At 10.8 um the large clock buffers beside a macro edge, fed along the rails from one side, dropped
+# 11.4 mV against the 11.2 mV allowed at clock cells (runs/004). Over the macros the same straps take the macros'
+# M4 supply pins.
+add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 5.4 -offset 1.35
 
 # top layers carry supply only
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 6.0 -offset 1.5
