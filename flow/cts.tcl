@@ -10,27 +10,8 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # on M5 to M7 to match.
 set_wire_rc -clock -layer M5
 
-# Sign-off asks for a buffer between every switching port and the logic. The legalizing below places them.
+# sign-off asks for a buffer between every switching port and the logic
 buffer_ports
-
-# Clock gates go within 12 um of the nearest bump row, short of the floorplan's 15 um, so that legalizing keeps them
-# inside it.
-set gate_reach 12.0
-set gates_moved 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set offset {}
-    foreach row [bump_rows] {
-        if {$offset eq "" || abs($y - $row) < abs($offset)} { set offset [expr {$y - $row}] }
-    }
-    if {abs($offset) <= $gate_reach} continue
-    set shift [expr {($offset > 0 ? $gate_reach : -$gate_reach) - $offset}]
-    lassign [$inst getLocation] x origin_y
-    $inst setLocation $x [expr {$origin_y + round($shift * $dbu)}]
-    incr gates_moved
-}
 detailed_placement
 
 # The macros are clocked from the register tree after it is built, so that the tree builder does not give them
@@ -45,6 +26,40 @@ foreach inst [$block getInsts] {
 
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -max_skew 25 -max_slew 55
+estimate_parasitics -placement
+
+# Clock gates and the buffers of the trunk and branches, those that drive no register, go within 12 um of the
+# nearest bump row, short of the floorplan's 15 um so that legalizing keeps them inside it. The tree builder
+# places gates by their loads, so this follows the tree; leaf buffers stay by their registers.
+set clock_reach 12.0
+set clock_cells_moved 0
+foreach entry [clock_cells clk] {
+    set inst [lindex $entry 0]
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        set drives_register 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$load getInst] getMaster] getName]]} {
+                    set drives_register 1
+                }
+            }
+        }
+        if {$drives_register} continue
+    }
+    set box [$inst getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set offset {}
+    foreach row [bump_rows] {
+        if {$offset eq "" || abs($y - $row) < abs($offset)} { set offset [expr {$y - $row}] }
+    }
+    if {abs($offset) <= $clock_reach} continue
+    set shift [expr {($offset > 0 ? $clock_reach : -$clock_reach) - $offset}]
+    lassign [$inst getLocation] x origin_y
+    $inst setLocation $x [expr {$origin_y + round($shift * $dbu)}]
+    incr clock_cells_moved
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Macro clock taps. Each macro gets a buffer beside its clock pin, fed from a nearby branch of the free-running tree
@@ -153,7 +168,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 set report [open $flow_dir/7_cts.rpt w]
-puts $report "clock gates moved toward a bump row: $gates_moved"
+puts $report "clock gates and trunk buffers moved toward a bump row: $clock_cells_moved"
 puts $report "after the tree"
 report_slack $report
 flush $report

@@ -36,6 +36,54 @@ puts $report "on global routes, before repair"
 report_slack $report
 flush $report
 
+# Port registers back to the mean arrival. The tree is balanced on estimated wires, and on the routes the
+# registers at the res_ and dec_ pins came out up to 39 ps late. A register more than 12 ps off moves its clock
+# pin to the nearest leaf net whose driver leaves it about at the mean; the first routes show which.
+set port_reach 60.0
+set port_window 12.0
+set ports_moved 0
+for {set round 0} {$round < 2} {incr round} {
+    set mean_arrival [mean [dict values [clock_arrivals [clock_sinks] max]]]
+    set leaves {}
+    foreach entry [clock_cells clk] {
+        lassign $entry inst depth gated
+        if {$gated || [string match ICG* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            set sinks [lmap load [$net getITerms] { expr {[$load isClocked] ? $load : [continue]} }]
+            if {![llength $sinks]} continue
+            set times [lmap load $sinks {
+                get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise
+            }]
+            lassign [$inst getLocation] x y
+            lappend leaves [list $net [mean $times] [um $x] [um $y]]
+        }
+    }
+    global_route -start_incremental
+    dict for {pin time} [clock_arrivals [port_registers] max] {
+        set offset [expr {$time - $mean_arrival}]
+        if {abs($offset) <= $port_window} continue
+        set dbinst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        lassign [$dbinst getLocation] x y
+        set best {}
+        foreach leaf $leaves {
+            lassign $leaf net leaf_time leaf_x leaf_y
+            set distance [expr {abs($leaf_x - [um $x]) + abs($leaf_y - [um $y])}]
+            if {$distance > $port_reach || abs($leaf_time - $mean_arrival) > $port_window / 2} continue
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+        }
+        if {$best eq ""} continue
+        set clock_pin [$dbinst findITerm [get_property $pin name]]
+        $clock_pin disconnect
+        $clock_pin connect [lindex $best 0]
+        incr ports_moved
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+puts $report "port registers moved to another leaf: $ports_moved"
+
 repair_design
 global_route -start_incremental
 detailed_placement
