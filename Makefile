@@ -18,7 +18,7 @@ include tools/flow.mk
 include tools/sim.mk
 include tools/targets.mk
 
-.PHONY: synth floorplan pdn place cts route gds check-floorplan check-floorplan-bad check-targets check-targets-bad ir-early \
+.PHONY: synth floorplan pdn place cts route eco gds views check-floorplan check-floorplan-bad check-targets check-targets-bad ir-early \
 	ir-maps picture place-ci eqcheck FORCE
 .DELETE_ON_ERROR:
 
@@ -28,7 +28,10 @@ pdn: $(FLOW_DIR)/2_pdn.odb $(FLOW_DIR)/bumps.toml
 place: $(FLOW_DIR)/6_place_detail.odb
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/9_route_detail.odb
+eco: $(FLOW_DIR)/10_eco.odb
 gds: $(FLOW_DIR)/final.gds
+views: $(addprefix $(FLOW_DIR)/views/,hubli_tsd.gds hubli_tsd.v hubli_tsd.lef hubli_tsd_slow.lib hubli_tsd_fast.lib \
+	hubli_tsd.spef hubli_tsd.sdc)
 ir-early: $(FLOW_DIR)/ir_early.rpt $(FLOW_DIR)/ir_VDD.png $(FLOW_DIR)/ir_VSS.png
 picture: $(FLOW_DIR)/placed.png $(if $(wildcard $(FLOW_DIR)/final.def),$(FLOW_DIR)/routed.png)
 eqcheck: $(FLOW_DIR)/eqcheck/report.json
@@ -99,6 +102,7 @@ STAGE_6_place_detail = place_detail
 STAGE_7_cts = cts
 STAGE_8_route_global = route_global
 STAGE_9_route_detail = route_detail
+STAGE_10_eco = eco
 
 STAGE_INPUTS = flow/setup.tcl $(FLOW_CONSTRAINTS)
 $(FLOW_DIR)/1_floorplan.sha256: $(SYN_DIR)/hubli_tsd.v flow/floorplan.tcl $(STAGE_INPUTS) FORCE
@@ -119,10 +123,12 @@ $(FLOW_DIR)/8_route_global.sha256: $(FLOW_DIR)/7_cts.odb flow/route_global.tcl f
 	$(call stamp,$@,$(filter-out FORCE,$^))
 $(FLOW_DIR)/9_route_detail.sha256: $(FLOW_DIR)/8_route_global.odb flow/route_detail.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
+$(FLOW_DIR)/10_eco.sha256: $(FLOW_DIR)/9_route_detail.odb flow/eco.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
+	$(call stamp,$@,$(filter-out FORCE,$^))
 
-# each stage also writes its DEF, the stitch its chain list and netlist, and the detailed route the final views
+# each stage also writes its DEF, the stitch its chain list and netlist, and the ECO the final views
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/9_route_detail.odb ;
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/10_eco.odb ;
 $(FLOW_DIR)/bumps.csv: $(FLOW_DIR)/2_pdn.odb ;
 $(FLOW_DIR)/chains.txt $(FLOW_DIR)/5_scan_stitch.v: $(FLOW_DIR)/5_scan_stitch.odb ;
 
@@ -138,6 +144,21 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 		-rd lefs="$(TECH_LEF) $(LEFS)" -rd layouts="$(CELL_GDS)" > $(FLOW_DIR)/gds.log 2>&1 \
 		|| { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
 	@tail -n 3 $(FLOW_DIR)/gds.log
+
+# hand-off views of the routed block: GDS, netlist, LEF abstract, a Liberty model of each corner, SPEF and SDC
+$(FLOW_DIR)/views/hubli_tsd.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(FLOW_DIR)/views/hubli_tsd.v: $(FLOW_DIR)/final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(FLOW_DIR)/views/hubli_tsd_fast.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_CONSTRAINTS) constraints/func.sdc
+	@mkdir -p $(dir $@)
+	$(call views,fast)
+$(FLOW_DIR)/views/hubli_tsd_slow.lib $(FLOW_DIR)/views/hubli_tsd.spef $(FLOW_DIR)/views/hubli_tsd.lef \
+		$(FLOW_DIR)/views/hubli_tsd.sdc &: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_CONSTRAINTS) constraints/func.sdc
+	@mkdir -p $(dir $@)
+	$(call views,slow)
 
 # Checks of every landing: model tests, the bench through sign-off, the flow through placement with its checks and
 # equivalence, and sign-off's early constraint check on the placed design. Results are counted on the last line.

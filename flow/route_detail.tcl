@@ -24,10 +24,7 @@ connect_supply
 
 # the database and DEF before extraction, which drops the router's patches
 write_db $flow_dir/9_route_detail.odb
-file delete $flow_dir/final.odb
-file link -hard $flow_dir/final.odb $flow_dir/9_route_detail.odb
-write_def $flow_dir/final.def
-write_verilog -remove_cells $fill $flow_dir/final.v
+write_def $flow_dir/9_route_detail.def
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
