@@ -38,6 +38,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the first placement; functional mode holds scan_en and test_mode at 0"
 
+# inputs that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are 32 bits and word aligned, so the two low address bits select nothing, and the protection attributes are ignored (interface, APB register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["res_data[120]", "res_data[121]", "res_data[122]", "res_data[123]", "res_data[124]", "res_data[125]", "res_data[126]", "res_data[127]"]
+reason = "bits 127 to 120 are reserved and zero in every beat format of the residual stream (specification, streams)"
+
 # reset pins: each passes its own three-stage synchronizer
 [[crossing]]
 scheme = "reset"
@@ -72,742 +83,742 @@ workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 sources.VDD = [
-    ["M9", 21.628, 46.385],
-    ["M9", 21.628, 49.385],
-    ["M9", 21.628, 52.385],
-    ["M9", 17.628, 43.385],
-    ["M9", 17.628, 46.385],
-    ["M9", 17.628, 49.385],
-    ["M9", 17.628, 52.385],
-    ["M9", 17.628, 55.385],
-    ["M9", 13.628, 43.385],
-    ["M9", 13.628, 46.385],
-    ["M9", 13.628, 49.385],
-    ["M9", 13.628, 52.385],
-    ["M9", 13.628, 55.385],
-    ["M9", 9.628, 46.385],
-    ["M9", 9.628, 49.385],
-    ["M9", 9.628, 52.385],
-    ["M9", 21.628, 96.385],
-    ["M9", 21.628, 99.385],
-    ["M9", 21.628, 102.385],
-    ["M9", 17.628, 93.385],
-    ["M9", 17.628, 96.385],
-    ["M9", 17.628, 99.385],
-    ["M9", 17.628, 102.385],
-    ["M9", 17.628, 105.385],
-    ["M9", 13.628, 93.385],
-    ["M9", 13.628, 96.385],
-    ["M9", 13.628, 99.385],
-    ["M9", 13.628, 102.385],
-    ["M9", 13.628, 105.385],
-    ["M9", 9.628, 96.385],
-    ["M9", 9.628, 99.385],
-    ["M9", 9.628, 102.385],
-    ["M9", 71.628, 46.385],
-    ["M9", 71.628, 49.385],
-    ["M9", 71.628, 52.385],
-    ["M9", 67.628, 43.385],
-    ["M9", 67.628, 46.385],
-    ["M9", 67.628, 49.385],
-    ["M9", 67.628, 52.385],
-    ["M9", 67.628, 55.385],
-    ["M9", 63.628, 43.385],
-    ["M9", 63.628, 46.385],
-    ["M9", 63.628, 49.385],
-    ["M9", 63.628, 52.385],
-    ["M9", 63.628, 55.385],
-    ["M9", 59.628, 46.385],
-    ["M9", 59.628, 49.385],
-    ["M9", 59.628, 52.385],
-    ["M9", 71.628, 96.385],
-    ["M9", 71.628, 99.385],
-    ["M9", 71.628, 102.385],
-    ["M9", 67.628, 93.385],
-    ["M9", 67.628, 96.385],
-    ["M9", 67.628, 99.385],
-    ["M9", 67.628, 102.385],
-    ["M9", 67.628, 105.385],
-    ["M9", 63.628, 93.385],
-    ["M9", 63.628, 96.385],
-    ["M9", 63.628, 99.385],
-    ["M9", 63.628, 102.385],
-    ["M9", 63.628, 105.385],
-    ["M9", 59.628, 96.385],
-    ["M9", 59.628, 99.385],
-    ["M9", 59.628, 102.385],
-    ["M9", 121.628, 46.385],
-    ["M9", 121.628, 49.385],
-    ["M9", 121.628, 52.385],
-    ["M9", 117.628, 43.385],
-    ["M9", 117.628, 46.385],
-    ["M9", 117.628, 49.385],
-    ["M9", 117.628, 52.385],
-    ["M9", 117.628, 55.385],
-    ["M9", 113.628, 43.385],
-    ["M9", 113.628, 46.385],
-    ["M9", 113.628, 49.385],
-    ["M9", 113.628, 52.385],
-    ["M9", 113.628, 55.385],
-    ["M9", 109.628, 46.385],
-    ["M9", 109.628, 49.385],
-    ["M9", 109.628, 52.385],
-    ["M9", 121.628, 96.385],
-    ["M9", 121.628, 99.385],
-    ["M9", 121.628, 102.385],
-    ["M9", 117.628, 93.385],
-    ["M9", 117.628, 96.385],
-    ["M9", 117.628, 99.385],
-    ["M9", 117.628, 102.385],
-    ["M9", 117.628, 105.385],
-    ["M9", 113.628, 93.385],
-    ["M9", 113.628, 96.385],
-    ["M9", 113.628, 99.385],
-    ["M9", 113.628, 102.385],
-    ["M9", 113.628, 105.385],
-    ["M9", 109.628, 96.385],
-    ["M9", 109.628, 99.385],
-    ["M9", 109.628, 102.385],
-    ["M9", 171.628, 46.385],
-    ["M9", 171.628, 49.385],
-    ["M9", 171.628, 52.385],
-    ["M9", 167.628, 43.385],
-    ["M9", 167.628, 46.385],
-    ["M9", 167.628, 49.385],
-    ["M9", 167.628, 52.385],
-    ["M9", 167.628, 55.385],
-    ["M9", 163.628, 43.385],
-    ["M9", 163.628, 46.385],
-    ["M9", 163.628, 49.385],
-    ["M9", 163.628, 52.385],
-    ["M9", 163.628, 55.385],
-    ["M9", 159.628, 46.385],
-    ["M9", 159.628, 49.385],
-    ["M9", 159.628, 52.385],
-    ["M9", 171.628, 96.385],
-    ["M9", 171.628, 99.385],
-    ["M9", 171.628, 102.385],
-    ["M9", 167.628, 93.385],
-    ["M9", 167.628, 96.385],
-    ["M9", 167.628, 99.385],
-    ["M9", 167.628, 102.385],
-    ["M9", 167.628, 105.385],
-    ["M9", 163.628, 93.385],
-    ["M9", 163.628, 96.385],
-    ["M9", 163.628, 99.385],
-    ["M9", 163.628, 102.385],
-    ["M9", 163.628, 105.385],
-    ["M9", 159.628, 96.385],
-    ["M9", 159.628, 99.385],
-    ["M9", 159.628, 102.385],
-    ["M9", 221.628, 46.385],
-    ["M9", 221.628, 49.385],
-    ["M9", 221.628, 52.385],
-    ["M9", 217.628, 43.385],
-    ["M9", 217.628, 46.385],
-    ["M9", 217.628, 49.385],
-    ["M9", 217.628, 52.385],
-    ["M9", 217.628, 55.385],
-    ["M9", 213.628, 43.385],
-    ["M9", 213.628, 46.385],
-    ["M9", 213.628, 49.385],
-    ["M9", 213.628, 52.385],
-    ["M9", 213.628, 55.385],
-    ["M9", 209.628, 46.385],
-    ["M9", 209.628, 49.385],
-    ["M9", 209.628, 52.385],
-    ["M9", 221.628, 96.385],
-    ["M9", 221.628, 99.385],
-    ["M9", 221.628, 102.385],
-    ["M9", 217.628, 93.385],
-    ["M9", 217.628, 96.385],
-    ["M9", 217.628, 99.385],
-    ["M9", 217.628, 102.385],
-    ["M9", 217.628, 105.385],
-    ["M9", 213.628, 93.385],
-    ["M9", 213.628, 96.385],
-    ["M9", 213.628, 99.385],
-    ["M9", 213.628, 102.385],
-    ["M9", 213.628, 105.385],
-    ["M9", 209.628, 96.385],
-    ["M9", 209.628, 99.385],
-    ["M9", 209.628, 102.385],
-    ["M9", 271.628, 46.385],
-    ["M9", 271.628, 49.385],
-    ["M9", 271.628, 52.385],
-    ["M9", 267.628, 43.385],
-    ["M9", 267.628, 46.385],
-    ["M9", 267.628, 49.385],
-    ["M9", 267.628, 52.385],
-    ["M9", 267.628, 55.385],
-    ["M9", 263.628, 43.385],
-    ["M9", 263.628, 46.385],
-    ["M9", 263.628, 49.385],
-    ["M9", 263.628, 52.385],
-    ["M9", 263.628, 55.385],
-    ["M9", 259.628, 46.385],
-    ["M9", 259.628, 49.385],
-    ["M9", 259.628, 52.385],
-    ["M9", 271.628, 96.385],
-    ["M9", 271.628, 99.385],
-    ["M9", 271.628, 102.385],
-    ["M9", 267.628, 93.385],
-    ["M9", 267.628, 96.385],
-    ["M9", 267.628, 99.385],
-    ["M9", 267.628, 102.385],
-    ["M9", 267.628, 105.385],
-    ["M9", 263.628, 93.385],
-    ["M9", 263.628, 96.385],
-    ["M9", 263.628, 99.385],
-    ["M9", 263.628, 102.385],
-    ["M9", 263.628, 105.385],
-    ["M9", 259.628, 96.385],
-    ["M9", 259.628, 99.385],
-    ["M9", 259.628, 102.385],
-    ["M9", 321.628, 46.385],
-    ["M9", 321.628, 49.385],
-    ["M9", 321.628, 52.385],
-    ["M9", 317.628, 43.385],
-    ["M9", 317.628, 46.385],
-    ["M9", 317.628, 49.385],
-    ["M9", 317.628, 52.385],
-    ["M9", 317.628, 55.385],
-    ["M9", 313.628, 43.385],
-    ["M9", 313.628, 46.385],
-    ["M9", 313.628, 49.385],
-    ["M9", 313.628, 52.385],
-    ["M9", 313.628, 55.385],
-    ["M9", 309.628, 46.385],
-    ["M9", 309.628, 49.385],
-    ["M9", 309.628, 52.385],
-    ["M9", 321.628, 96.385],
-    ["M9", 321.628, 99.385],
-    ["M9", 321.628, 102.385],
-    ["M9", 317.628, 93.385],
-    ["M9", 317.628, 96.385],
-    ["M9", 317.628, 99.385],
-    ["M9", 317.628, 102.385],
-    ["M9", 317.628, 105.385],
-    ["M9", 313.628, 93.385],
-    ["M9", 313.628, 96.385],
-    ["M9", 313.628, 99.385],
-    ["M9", 313.628, 102.385],
-    ["M9", 313.628, 105.385],
-    ["M9", 309.628, 96.385],
-    ["M9", 309.628, 99.385],
-    ["M9", 309.628, 102.385],
-    ["M9", 371.628, 46.385],
-    ["M9", 371.628, 49.385],
-    ["M9", 371.628, 52.385],
-    ["M9", 367.628, 43.385],
-    ["M9", 367.628, 46.385],
-    ["M9", 367.628, 49.385],
-    ["M9", 367.628, 52.385],
-    ["M9", 367.628, 55.385],
-    ["M9", 363.628, 43.385],
-    ["M9", 363.628, 46.385],
-    ["M9", 363.628, 49.385],
-    ["M9", 363.628, 52.385],
-    ["M9", 363.628, 55.385],
-    ["M9", 359.628, 46.385],
-    ["M9", 359.628, 49.385],
-    ["M9", 359.628, 52.385],
-    ["M9", 371.628, 96.385],
-    ["M9", 371.628, 99.385],
-    ["M9", 371.628, 102.385],
-    ["M9", 367.628, 93.385],
-    ["M9", 367.628, 96.385],
-    ["M9", 367.628, 99.385],
-    ["M9", 367.628, 102.385],
-    ["M9", 367.628, 105.385],
-    ["M9", 363.628, 93.385],
-    ["M9", 363.628, 96.385],
-    ["M9", 363.628, 99.385],
-    ["M9", 363.628, 102.385],
-    ["M9", 363.628, 105.385],
-    ["M9", 359.628, 96.385],
-    ["M9", 359.628, 99.385],
-    ["M9", 359.628, 102.385],
-    ["M9", 421.628, 46.385],
-    ["M9", 421.628, 49.385],
-    ["M9", 421.628, 52.385],
-    ["M9", 417.628, 43.385],
-    ["M9", 417.628, 46.385],
-    ["M9", 417.628, 49.385],
-    ["M9", 417.628, 52.385],
-    ["M9", 417.628, 55.385],
-    ["M9", 413.628, 43.385],
-    ["M9", 413.628, 46.385],
-    ["M9", 413.628, 49.385],
-    ["M9", 413.628, 52.385],
-    ["M9", 413.628, 55.385],
-    ["M9", 409.628, 46.385],
-    ["M9", 409.628, 49.385],
-    ["M9", 409.628, 52.385],
-    ["M9", 421.628, 96.385],
-    ["M9", 421.628, 99.385],
-    ["M9", 421.628, 102.385],
-    ["M9", 417.628, 93.385],
-    ["M9", 417.628, 96.385],
-    ["M9", 417.628, 99.385],
-    ["M9", 417.628, 102.385],
-    ["M9", 417.628, 105.385],
-    ["M9", 413.628, 93.385],
-    ["M9", 413.628, 96.385],
-    ["M9", 413.628, 99.385],
-    ["M9", 413.628, 102.385],
-    ["M9", 413.628, 105.385],
-    ["M9", 409.628, 96.385],
-    ["M9", 409.628, 99.385],
-    ["M9", 409.628, 102.385],
-    ["M9", 471.628, 46.385],
-    ["M9", 471.628, 49.385],
-    ["M9", 471.628, 52.385],
-    ["M9", 467.628, 43.385],
-    ["M9", 467.628, 46.385],
-    ["M9", 467.628, 49.385],
-    ["M9", 467.628, 52.385],
-    ["M9", 467.628, 55.385],
-    ["M9", 463.628, 43.385],
-    ["M9", 463.628, 46.385],
-    ["M9", 463.628, 49.385],
-    ["M9", 463.628, 52.385],
-    ["M9", 463.628, 55.385],
-    ["M9", 459.628, 46.385],
-    ["M9", 459.628, 49.385],
-    ["M9", 459.628, 52.385],
-    ["M9", 471.628, 96.385],
-    ["M9", 471.628, 99.385],
-    ["M9", 471.628, 102.385],
-    ["M9", 467.628, 93.385],
-    ["M9", 467.628, 96.385],
-    ["M9", 467.628, 99.385],
-    ["M9", 467.628, 102.385],
-    ["M9", 467.628, 105.385],
-    ["M9", 463.628, 93.385],
-    ["M9", 463.628, 96.385],
-    ["M9", 463.628, 99.385],
-    ["M9", 463.628, 102.385],
-    ["M9", 463.628, 105.385],
-    ["M9", 459.628, 96.385],
-    ["M9", 459.628, 99.385],
-    ["M9", 459.628, 102.385],
-    ["M9", 521.628, 46.385],
-    ["M9", 521.628, 49.385],
-    ["M9", 521.628, 52.385],
-    ["M9", 517.628, 43.385],
-    ["M9", 517.628, 46.385],
-    ["M9", 517.628, 49.385],
-    ["M9", 517.628, 52.385],
-    ["M9", 517.628, 55.385],
-    ["M9", 513.628, 43.385],
-    ["M9", 513.628, 46.385],
-    ["M9", 513.628, 49.385],
-    ["M9", 513.628, 52.385],
-    ["M9", 513.628, 55.385],
-    ["M9", 509.628, 46.385],
-    ["M9", 509.628, 49.385],
-    ["M9", 509.628, 52.385],
-    ["M9", 521.628, 96.385],
-    ["M9", 521.628, 99.385],
-    ["M9", 521.628, 102.385],
-    ["M9", 517.628, 93.385],
-    ["M9", 517.628, 96.385],
-    ["M9", 517.628, 99.385],
-    ["M9", 517.628, 102.385],
-    ["M9", 517.628, 105.385],
-    ["M9", 513.628, 93.385],
-    ["M9", 513.628, 96.385],
-    ["M9", 513.628, 99.385],
-    ["M9", 513.628, 102.385],
-    ["M9", 513.628, 105.385],
-    ["M9", 509.628, 96.385],
-    ["M9", 509.628, 99.385],
-    ["M9", 509.628, 102.385],
-    ["M9", 571.628, 46.385],
-    ["M9", 571.628, 49.385],
-    ["M9", 571.628, 52.385],
-    ["M9", 567.628, 43.385],
-    ["M9", 567.628, 46.385],
-    ["M9", 567.628, 49.385],
-    ["M9", 567.628, 52.385],
-    ["M9", 567.628, 55.385],
-    ["M9", 563.628, 43.385],
-    ["M9", 563.628, 46.385],
-    ["M9", 563.628, 49.385],
-    ["M9", 563.628, 52.385],
-    ["M9", 563.628, 55.385],
-    ["M9", 559.628, 46.385],
-    ["M9", 559.628, 49.385],
-    ["M9", 559.628, 52.385],
-    ["M9", 571.628, 96.385],
-    ["M9", 571.628, 99.385],
-    ["M9", 571.628, 102.385],
-    ["M9", 567.628, 93.385],
-    ["M9", 567.628, 96.385],
-    ["M9", 567.628, 99.385],
-    ["M9", 567.628, 102.385],
-    ["M9", 567.628, 105.385],
-    ["M9", 563.628, 93.385],
-    ["M9", 563.628, 96.385],
-    ["M9", 563.628, 99.385],
-    ["M9", 563.628, 102.385],
-    ["M9", 563.628, 105.385],
-    ["M9", 559.628, 96.385],
-    ["M9", 559.628, 99.385],
-    ["M9", 559.628, 102.385],
+    ["M9", 28.405, 48.005],
+    ["M9", 28.405, 51.005],
+    ["M9", 28.405, 54.005],
+    ["M9", 24.405, 45.005],
+    ["M9", 24.405, 48.005],
+    ["M9", 24.405, 51.005],
+    ["M9", 24.405, 54.005],
+    ["M9", 24.405, 57.005],
+    ["M9", 20.405, 45.005],
+    ["M9", 20.405, 48.005],
+    ["M9", 20.405, 51.005],
+    ["M9", 20.405, 54.005],
+    ["M9", 20.405, 57.005],
+    ["M9", 16.405, 48.005],
+    ["M9", 16.405, 51.005],
+    ["M9", 16.405, 54.005],
+    ["M9", 28.405, 98.005],
+    ["M9", 28.405, 101.005],
+    ["M9", 28.405, 104.005],
+    ["M9", 24.405, 95.005],
+    ["M9", 24.405, 98.005],
+    ["M9", 24.405, 101.005],
+    ["M9", 24.405, 104.005],
+    ["M9", 24.405, 107.005],
+    ["M9", 20.405, 95.005],
+    ["M9", 20.405, 98.005],
+    ["M9", 20.405, 101.005],
+    ["M9", 20.405, 104.005],
+    ["M9", 20.405, 107.005],
+    ["M9", 16.405, 98.005],
+    ["M9", 16.405, 101.005],
+    ["M9", 16.405, 104.005],
+    ["M9", 78.405, 48.005],
+    ["M9", 78.405, 51.005],
+    ["M9", 78.405, 54.005],
+    ["M9", 74.405, 45.005],
+    ["M9", 74.405, 48.005],
+    ["M9", 74.405, 51.005],
+    ["M9", 74.405, 54.005],
+    ["M9", 74.405, 57.005],
+    ["M9", 70.405, 45.005],
+    ["M9", 70.405, 48.005],
+    ["M9", 70.405, 51.005],
+    ["M9", 70.405, 54.005],
+    ["M9", 70.405, 57.005],
+    ["M9", 66.405, 48.005],
+    ["M9", 66.405, 51.005],
+    ["M9", 66.405, 54.005],
+    ["M9", 78.405, 98.005],
+    ["M9", 78.405, 101.005],
+    ["M9", 78.405, 104.005],
+    ["M9", 74.405, 95.005],
+    ["M9", 74.405, 98.005],
+    ["M9", 74.405, 101.005],
+    ["M9", 74.405, 104.005],
+    ["M9", 74.405, 107.005],
+    ["M9", 70.405, 95.005],
+    ["M9", 70.405, 98.005],
+    ["M9", 70.405, 101.005],
+    ["M9", 70.405, 104.005],
+    ["M9", 70.405, 107.005],
+    ["M9", 66.405, 98.005],
+    ["M9", 66.405, 101.005],
+    ["M9", 66.405, 104.005],
+    ["M9", 128.405, 48.005],
+    ["M9", 128.405, 51.005],
+    ["M9", 128.405, 54.005],
+    ["M9", 124.405, 45.005],
+    ["M9", 124.405, 48.005],
+    ["M9", 124.405, 51.005],
+    ["M9", 124.405, 54.005],
+    ["M9", 124.405, 57.005],
+    ["M9", 120.405, 45.005],
+    ["M9", 120.405, 48.005],
+    ["M9", 120.405, 51.005],
+    ["M9", 120.405, 54.005],
+    ["M9", 120.405, 57.005],
+    ["M9", 116.405, 48.005],
+    ["M9", 116.405, 51.005],
+    ["M9", 116.405, 54.005],
+    ["M9", 128.405, 98.005],
+    ["M9", 128.405, 101.005],
+    ["M9", 128.405, 104.005],
+    ["M9", 124.405, 95.005],
+    ["M9", 124.405, 98.005],
+    ["M9", 124.405, 101.005],
+    ["M9", 124.405, 104.005],
+    ["M9", 124.405, 107.005],
+    ["M9", 120.405, 95.005],
+    ["M9", 120.405, 98.005],
+    ["M9", 120.405, 101.005],
+    ["M9", 120.405, 104.005],
+    ["M9", 120.405, 107.005],
+    ["M9", 116.405, 98.005],
+    ["M9", 116.405, 101.005],
+    ["M9", 116.405, 104.005],
+    ["M9", 178.405, 48.005],
+    ["M9", 178.405, 51.005],
+    ["M9", 178.405, 54.005],
+    ["M9", 174.405, 45.005],
+    ["M9", 174.405, 48.005],
+    ["M9", 174.405, 51.005],
+    ["M9", 174.405, 54.005],
+    ["M9", 174.405, 57.005],
+    ["M9", 170.405, 45.005],
+    ["M9", 170.405, 48.005],
+    ["M9", 170.405, 51.005],
+    ["M9", 170.405, 54.005],
+    ["M9", 170.405, 57.005],
+    ["M9", 166.405, 48.005],
+    ["M9", 166.405, 51.005],
+    ["M9", 166.405, 54.005],
+    ["M9", 178.405, 98.005],
+    ["M9", 178.405, 101.005],
+    ["M9", 178.405, 104.005],
+    ["M9", 174.405, 95.005],
+    ["M9", 174.405, 98.005],
+    ["M9", 174.405, 101.005],
+    ["M9", 174.405, 104.005],
+    ["M9", 174.405, 107.005],
+    ["M9", 170.405, 95.005],
+    ["M9", 170.405, 98.005],
+    ["M9", 170.405, 101.005],
+    ["M9", 170.405, 104.005],
+    ["M9", 170.405, 107.005],
+    ["M9", 166.405, 98.005],
+    ["M9", 166.405, 101.005],
+    ["M9", 166.405, 104.005],
+    ["M9", 228.405, 48.005],
+    ["M9", 228.405, 51.005],
+    ["M9", 228.405, 54.005],
+    ["M9", 224.405, 45.005],
+    ["M9", 224.405, 48.005],
+    ["M9", 224.405, 51.005],
+    ["M9", 224.405, 54.005],
+    ["M9", 224.405, 57.005],
+    ["M9", 220.405, 45.005],
+    ["M9", 220.405, 48.005],
+    ["M9", 220.405, 51.005],
+    ["M9", 220.405, 54.005],
+    ["M9", 220.405, 57.005],
+    ["M9", 216.405, 48.005],
+    ["M9", 216.405, 51.005],
+    ["M9", 216.405, 54.005],
+    ["M9", 228.405, 98.005],
+    ["M9", 228.405, 101.005],
+    ["M9", 228.405, 104.005],
+    ["M9", 224.405, 95.005],
+    ["M9", 224.405, 98.005],
+    ["M9", 224.405, 101.005],
+    ["M9", 224.405, 104.005],
+    ["M9", 224.405, 107.005],
+    ["M9", 220.405, 95.005],
+    ["M9", 220.405, 98.005],
+    ["M9", 220.405, 101.005],
+    ["M9", 220.405, 104.005],
+    ["M9", 220.405, 107.005],
+    ["M9", 216.405, 98.005],
+    ["M9", 216.405, 101.005],
+    ["M9", 216.405, 104.005],
+    ["M9", 278.405, 48.005],
+    ["M9", 278.405, 51.005],
+    ["M9", 278.405, 54.005],
+    ["M9", 274.405, 45.005],
+    ["M9", 274.405, 48.005],
+    ["M9", 274.405, 51.005],
+    ["M9", 274.405, 54.005],
+    ["M9", 274.405, 57.005],
+    ["M9", 270.405, 45.005],
+    ["M9", 270.405, 48.005],
+    ["M9", 270.405, 51.005],
+    ["M9", 270.405, 54.005],
+    ["M9", 270.405, 57.005],
+    ["M9", 266.405, 48.005],
+    ["M9", 266.405, 51.005],
+    ["M9", 266.405, 54.005],
+    ["M9", 278.405, 98.005],
+    ["M9", 278.405, 101.005],
+    ["M9", 278.405, 104.005],
+    ["M9", 274.405, 95.005],
+    ["M9", 274.405, 98.005],
+    ["M9", 274.405, 101.005],
+    ["M9", 274.405, 104.005],
+    ["M9", 274.405, 107.005],
+    ["M9", 270.405, 95.005],
+    ["M9", 270.405, 98.005],
+    ["M9", 270.405, 101.005],
+    ["M9", 270.405, 104.005],
+    ["M9", 270.405, 107.005],
+    ["M9", 266.405, 98.005],
+    ["M9", 266.405, 101.005],
+    ["M9", 266.405, 104.005],
+    ["M9", 328.405, 48.005],
+    ["M9", 328.405, 51.005],
+    ["M9", 328.405, 54.005],
+    ["M9", 324.405, 45.005],
+    ["M9", 324.405, 48.005],
+    ["M9", 324.405, 51.005],
+    ["M9", 324.405, 54.005],
+    ["M9", 324.405, 57.005],
+    ["M9", 320.405, 45.005],
+    ["M9", 320.405, 48.005],
+    ["M9", 320.405, 51.005],
+    ["M9", 320.405, 54.005],
+    ["M9", 320.405, 57.005],
+    ["M9", 316.405, 48.005],
+    ["M9", 316.405, 51.005],
+    ["M9", 316.405, 54.005],
+    ["M9", 328.405, 98.005],
+    ["M9", 328.405, 101.005],
+    ["M9", 328.405, 104.005],
+    ["M9", 324.405, 95.005],
+    ["M9", 324.405, 98.005],
+    ["M9", 324.405, 101.005],
+    ["M9", 324.405, 104.005],
+    ["M9", 324.405, 107.005],
+    ["M9", 320.405, 95.005],
+    ["M9", 320.405, 98.005],
+    ["M9", 320.405, 101.005],
+    ["M9", 320.405, 104.005],
+    ["M9", 320.405, 107.005],
+    ["M9", 316.405, 98.005],
+    ["M9", 316.405, 101.005],
+    ["M9", 316.405, 104.005],
+    ["M9", 378.405, 48.005],
+    ["M9", 378.405, 51.005],
+    ["M9", 378.405, 54.005],
+    ["M9", 374.405, 45.005],
+    ["M9", 374.405, 48.005],
+    ["M9", 374.405, 51.005],
+    ["M9", 374.405, 54.005],
+    ["M9", 374.405, 57.005],
+    ["M9", 370.405, 45.005],
+    ["M9", 370.405, 48.005],
+    ["M9", 370.405, 51.005],
+    ["M9", 370.405, 54.005],
+    ["M9", 370.405, 57.005],
+    ["M9", 366.405, 48.005],
+    ["M9", 366.405, 51.005],
+    ["M9", 366.405, 54.005],
+    ["M9", 378.405, 98.005],
+    ["M9", 378.405, 101.005],
+    ["M9", 378.405, 104.005],
+    ["M9", 374.405, 95.005],
+    ["M9", 374.405, 98.005],
+    ["M9", 374.405, 101.005],
+    ["M9", 374.405, 104.005],
+    ["M9", 374.405, 107.005],
+    ["M9", 370.405, 95.005],
+    ["M9", 370.405, 98.005],
+    ["M9", 370.405, 101.005],
+    ["M9", 370.405, 104.005],
+    ["M9", 370.405, 107.005],
+    ["M9", 366.405, 98.005],
+    ["M9", 366.405, 101.005],
+    ["M9", 366.405, 104.005],
+    ["M9", 428.405, 48.005],
+    ["M9", 428.405, 51.005],
+    ["M9", 428.405, 54.005],
+    ["M9", 424.405, 45.005],
+    ["M9", 424.405, 48.005],
+    ["M9", 424.405, 51.005],
+    ["M9", 424.405, 54.005],
+    ["M9", 424.405, 57.005],
+    ["M9", 420.405, 45.005],
+    ["M9", 420.405, 48.005],
+    ["M9", 420.405, 51.005],
+    ["M9", 420.405, 54.005],
+    ["M9", 420.405, 57.005],
+    ["M9", 416.405, 48.005],
+    ["M9", 416.405, 51.005],
+    ["M9", 416.405, 54.005],
+    ["M9", 428.405, 98.005],
+    ["M9", 428.405, 101.005],
+    ["M9", 428.405, 104.005],
+    ["M9", 424.405, 95.005],
+    ["M9", 424.405, 98.005],
+    ["M9", 424.405, 101.005],
+    ["M9", 424.405, 104.005],
+    ["M9", 424.405, 107.005],
+    ["M9", 420.405, 95.005],
+    ["M9", 420.405, 98.005],
+    ["M9", 420.405, 101.005],
+    ["M9", 420.405, 104.005],
+    ["M9", 420.405, 107.005],
+    ["M9", 416.405, 98.005],
+    ["M9", 416.405, 101.005],
+    ["M9", 416.405, 104.005],
+    ["M9", 478.405, 48.005],
+    ["M9", 478.405, 51.005],
+    ["M9", 478.405, 54.005],
+    ["M9", 474.405, 45.005],
+    ["M9", 474.405, 48.005],
+    ["M9", 474.405, 51.005],
+    ["M9", 474.405, 54.005],
+    ["M9", 474.405, 57.005],
+    ["M9", 470.405, 45.005],
+    ["M9", 470.405, 48.005],
+    ["M9", 470.405, 51.005],
+    ["M9", 470.405, 54.005],
+    ["M9", 470.405, 57.005],
+    ["M9", 466.405, 48.005],
+    ["M9", 466.405, 51.005],
+    ["M9", 466.405, 54.005],
+    ["M9", 478.405, 98.005],
+    ["M9", 478.405, 101.005],
+    ["M9", 478.405, 104.005],
+    ["M9", 474.405, 95.005],
+    ["M9", 474.405, 98.005],
+    ["M9", 474.405, 101.005],
+    ["M9", 474.405, 104.005],
+    ["M9", 474.405, 107.005],
+    ["M9", 470.405, 95.005],
+    ["M9", 470.405, 98.005],
+    ["M9", 470.405, 101.005],
+    ["M9", 470.405, 104.005],
+    ["M9", 470.405, 107.005],
+    ["M9", 466.405, 98.005],
+    ["M9", 466.405, 101.005],
+    ["M9", 466.405, 104.005],
+    ["M9", 528.405, 48.005],
+    ["M9", 528.405, 51.005],
+    ["M9", 528.405, 54.005],
+    ["M9", 524.405, 45.005],
+    ["M9", 524.405, 48.005],
+    ["M9", 524.405, 51.005],
+    ["M9", 524.405, 54.005],
+    ["M9", 524.405, 57.005],
+    ["M9", 520.405, 45.005],
+    ["M9", 520.405, 48.005],
+    ["M9", 520.405, 51.005],
+    ["M9", 520.405, 54.005],
+    ["M9", 520.405, 57.005],
+    ["M9", 516.405, 48.005],
+    ["M9", 516.405, 51.005],
+    ["M9", 516.405, 54.005],
+    ["M9", 528.405, 98.005],
+    ["M9", 528.405, 101.005],
+    ["M9", 528.405, 104.005],
+    ["M9", 524.405, 95.005],
+    ["M9", 524.405, 98.005],
+    ["M9", 524.405, 101.005],
+    ["M9", 524.405, 104.005],
+    ["M9", 524.405, 107.005],
+    ["M9", 520.405, 95.005],
+    ["M9", 520.405, 98.005],
+    ["M9", 520.405, 101.005],
+    ["M9", 520.405, 104.005],
+    ["M9", 520.405, 107.005],
+    ["M9", 516.405, 98.005],
+    ["M9", 516.405, 101.005],
+    ["M9", 516.405, 104.005],
+    ["M9", 578.405, 48.005],
+    ["M9", 578.405, 51.005],
+    ["M9", 578.405, 54.005],
+    ["M9", 574.405, 45.005],
+    ["M9", 574.405, 48.005],
+    ["M9", 574.405, 51.005],
+    ["M9", 574.405, 54.005],
+    ["M9", 574.405, 57.005],
+    ["M9", 570.405, 45.005],
+    ["M9", 570.405, 48.005],
+    ["M9", 570.405, 51.005],
+    ["M9", 570.405, 54.005],
+    ["M9", 570.405, 57.005],
+    ["M9", 566.405, 48.005],
+    ["M9", 566.405, 51.005],
+    ["M9", 566.405, 54.005],
+    ["M9", 578.405, 98.005],
+    ["M9", 578.405, 101.005],
+    ["M9", 578.405, 104.005],
+    ["M9", 574.405, 95.005],
+    ["M9", 574.405, 98.005],
+    ["M9", 574.405, 101.005],
+    ["M9", 574.405, 104.005],
+    ["M9", 574.405, 107.005],
+    ["M9", 570.405, 95.005],
+    ["M9", 570.405, 98.005],
+    ["M9", 570.405, 101.005],
+    ["M9", 570.405, 104.005],
+    ["M9", 570.405, 107.005],
+    ["M9", 566.405, 98.005],
+    ["M9", 566.405, 101.005],
+    ["M9", 566.405, 104.005],
 ]
 sources.VSS = [
-    ["M9", 46.628, 46.385],
-    ["M9", 46.628, 49.385],
-    ["M9", 46.628, 52.385],
-    ["M9", 42.628, 43.385],
-    ["M9", 42.628, 46.385],
-    ["M9", 42.628, 49.385],
-    ["M9", 42.628, 52.385],
-    ["M9", 42.628, 55.385],
-    ["M9", 38.628, 43.385],
-    ["M9", 38.628, 46.385],
-    ["M9", 38.628, 49.385],
-    ["M9", 38.628, 52.385],
-    ["M9", 38.628, 55.385],
-    ["M9", 34.628, 46.385],
-    ["M9", 34.628, 49.385],
-    ["M9", 34.628, 52.385],
-    ["M9", 46.628, 96.385],
-    ["M9", 46.628, 99.385],
-    ["M9", 46.628, 102.385],
-    ["M9", 42.628, 93.385],
-    ["M9", 42.628, 96.385],
-    ["M9", 42.628, 99.385],
-    ["M9", 42.628, 102.385],
-    ["M9", 42.628, 105.385],
-    ["M9", 38.628, 93.385],
-    ["M9", 38.628, 96.385],
-    ["M9", 38.628, 99.385],
-    ["M9", 38.628, 102.385],
-    ["M9", 38.628, 105.385],
-    ["M9", 34.628, 96.385],
-    ["M9", 34.628, 99.385],
-    ["M9", 34.628, 102.385],
-    ["M9", 96.628, 46.385],
-    ["M9", 96.628, 49.385],
-    ["M9", 96.628, 52.385],
-    ["M9", 92.628, 43.385],
-    ["M9", 92.628, 46.385],
-    ["M9", 92.628, 49.385],
-    ["M9", 92.628, 52.385],
-    ["M9", 92.628, 55.385],
-    ["M9", 88.628, 43.385],
-    ["M9", 88.628, 46.385],
-    ["M9", 88.628, 49.385],
-    ["M9", 88.628, 52.385],
-    ["M9", 88.628, 55.385],
-    ["M9", 84.628, 46.385],
-    ["M9", 84.628, 49.385],
-    ["M9", 84.628, 52.385],
-    ["M9", 96.628, 96.385],
-    ["M9", 96.628, 99.385],
-    ["M9", 96.628, 102.385],
-    ["M9", 92.628, 93.385],
-    ["M9", 92.628, 96.385],
-    ["M9", 92.628, 99.385],
-    ["M9", 92.628, 102.385],
-    ["M9", 92.628, 105.385],
-    ["M9", 88.628, 93.385],
-    ["M9", 88.628, 96.385],
-    ["M9", 88.628, 99.385],
-    ["M9", 88.628, 102.385],
-    ["M9", 88.628, 105.385],
-    ["M9", 84.628, 96.385],
-    ["M9", 84.628, 99.385],
-    ["M9", 84.628, 102.385],
-    ["M9", 146.628, 46.385],
-    ["M9", 146.628, 49.385],
-    ["M9", 146.628, 52.385],
-    ["M9", 142.628, 43.385],
-    ["M9", 142.628, 46.385],
-    ["M9", 142.628, 49.385],
-    ["M9", 142.628, 52.385],
-    ["M9", 142.628, 55.385],
-    ["M9", 138.628, 43.385],
-    ["M9", 138.628, 46.385],
-    ["M9", 138.628, 49.385],
-    ["M9", 138.628, 52.385],
-    ["M9", 138.628, 55.385],
-    ["M9", 134.628, 46.385],
-    ["M9", 134.628, 49.385],
-    ["M9", 134.628, 52.385],
-    ["M9", 146.628, 96.385],
-    ["M9", 146.628, 99.385],
-    ["M9", 146.628, 102.385],
-    ["M9", 142.628, 93.385],
-    ["M9", 142.628, 96.385],
-    ["M9", 142.628, 99.385],
-    ["M9", 142.628, 102.385],
-    ["M9", 142.628, 105.385],
-    ["M9", 138.628, 93.385],
-    ["M9", 138.628, 96.385],
-    ["M9", 138.628, 99.385],
-    ["M9", 138.628, 102.385],
-    ["M9", 138.628, 105.385],
-    ["M9", 134.628, 96.385],
-    ["M9", 134.628, 99.385],
-    ["M9", 134.628, 102.385],
-    ["M9", 196.628, 46.385],
-    ["M9", 196.628, 49.385],
-    ["M9", 196.628, 52.385],
-    ["M9", 192.628, 43.385],
-    ["M9", 192.628, 46.385],
-    ["M9", 192.628, 49.385],
-    ["M9", 192.628, 52.385],
-    ["M9", 192.628, 55.385],
-    ["M9", 188.628, 43.385],
-    ["M9", 188.628, 46.385],
-    ["M9", 188.628, 49.385],
-    ["M9", 188.628, 52.385],
-    ["M9", 188.628, 55.385],
-    ["M9", 184.628, 46.385],
-    ["M9", 184.628, 49.385],
-    ["M9", 184.628, 52.385],
-    ["M9", 196.628, 96.385],
-    ["M9", 196.628, 99.385],
-    ["M9", 196.628, 102.385],
-    ["M9", 192.628, 93.385],
-    ["M9", 192.628, 96.385],
-    ["M9", 192.628, 99.385],
-    ["M9", 192.628, 102.385],
-    ["M9", 192.628, 105.385],
-    ["M9", 188.628, 93.385],
-    ["M9", 188.628, 96.385],
-    ["M9", 188.628, 99.385],
-    ["M9", 188.628, 102.385],
-    ["M9", 188.628, 105.385],
-    ["M9", 184.628, 96.385],
-    ["M9", 184.628, 99.385],
-    ["M9", 184.628, 102.385],
-    ["M9", 246.628, 46.385],
-    ["M9", 246.628, 49.385],
-    ["M9", 246.628, 52.385],
-    ["M9", 242.628, 43.385],
-    ["M9", 242.628, 46.385],
-    ["M9", 242.628, 49.385],
-    ["M9", 242.628, 52.385],
-    ["M9", 242.628, 55.385],
-    ["M9", 238.628, 43.385],
-    ["M9", 238.628, 46.385],
-    ["M9", 238.628, 49.385],
-    ["M9", 238.628, 52.385],
-    ["M9", 238.628, 55.385],
-    ["M9", 234.628, 46.385],
-    ["M9", 234.628, 49.385],
-    ["M9", 234.628, 52.385],
-    ["M9", 246.628, 96.385],
-    ["M9", 246.628, 99.385],
-    ["M9", 246.628, 102.385],
-    ["M9", 242.628, 93.385],
-    ["M9", 242.628, 96.385],
-    ["M9", 242.628, 99.385],
-    ["M9", 242.628, 102.385],
-    ["M9", 242.628, 105.385],
-    ["M9", 238.628, 93.385],
-    ["M9", 238.628, 96.385],
-    ["M9", 238.628, 99.385],
-    ["M9", 238.628, 102.385],
-    ["M9", 238.628, 105.385],
-    ["M9", 234.628, 96.385],
-    ["M9", 234.628, 99.385],
-    ["M9", 234.628, 102.385],
-    ["M9", 296.628, 46.385],
-    ["M9", 296.628, 49.385],
-    ["M9", 296.628, 52.385],
-    ["M9", 292.628, 43.385],
-    ["M9", 292.628, 46.385],
-    ["M9", 292.628, 49.385],
-    ["M9", 292.628, 52.385],
-    ["M9", 292.628, 55.385],
-    ["M9", 288.628, 43.385],
-    ["M9", 288.628, 46.385],
-    ["M9", 288.628, 49.385],
-    ["M9", 288.628, 52.385],
-    ["M9", 288.628, 55.385],
-    ["M9", 284.628, 46.385],
-    ["M9", 284.628, 49.385],
-    ["M9", 284.628, 52.385],
-    ["M9", 296.628, 96.385],
-    ["M9", 296.628, 99.385],
-    ["M9", 296.628, 102.385],
-    ["M9", 292.628, 93.385],
-    ["M9", 292.628, 96.385],
-    ["M9", 292.628, 99.385],
-    ["M9", 292.628, 102.385],
-    ["M9", 292.628, 105.385],
-    ["M9", 288.628, 93.385],
-    ["M9", 288.628, 96.385],
-    ["M9", 288.628, 99.385],
-    ["M9", 288.628, 102.385],
-    ["M9", 288.628, 105.385],
-    ["M9", 284.628, 96.385],
-    ["M9", 284.628, 99.385],
-    ["M9", 284.628, 102.385],
-    ["M9", 346.628, 46.385],
-    ["M9", 346.628, 49.385],
-    ["M9", 346.628, 52.385],
-    ["M9", 342.628, 43.385],
-    ["M9", 342.628, 46.385],
-    ["M9", 342.628, 49.385],
-    ["M9", 342.628, 52.385],
-    ["M9", 342.628, 55.385],
-    ["M9", 338.628, 43.385],
-    ["M9", 338.628, 46.385],
-    ["M9", 338.628, 49.385],
-    ["M9", 338.628, 52.385],
-    ["M9", 338.628, 55.385],
-    ["M9", 334.628, 46.385],
-    ["M9", 334.628, 49.385],
-    ["M9", 334.628, 52.385],
-    ["M9", 346.628, 96.385],
-    ["M9", 346.628, 99.385],
-    ["M9", 346.628, 102.385],
-    ["M9", 342.628, 93.385],
-    ["M9", 342.628, 96.385],
-    ["M9", 342.628, 99.385],
-    ["M9", 342.628, 102.385],
-    ["M9", 342.628, 105.385],
-    ["M9", 338.628, 93.385],
-    ["M9", 338.628, 96.385],
-    ["M9", 338.628, 99.385],
-    ["M9", 338.628, 102.385],
-    ["M9", 338.628, 105.385],
-    ["M9", 334.628, 96.385],
-    ["M9", 334.628, 99.385],
-    ["M9", 334.628, 102.385],
-    ["M9", 396.628, 46.385],
-    ["M9", 396.628, 49.385],
-    ["M9", 396.628, 52.385],
-    ["M9", 392.628, 43.385],
-    ["M9", 392.628, 46.385],
-    ["M9", 392.628, 49.385],
-    ["M9", 392.628, 52.385],
-    ["M9", 392.628, 55.385],
-    ["M9", 388.628, 43.385],
-    ["M9", 388.628, 46.385],
-    ["M9", 388.628, 49.385],
-    ["M9", 388.628, 52.385],
-    ["M9", 388.628, 55.385],
-    ["M9", 384.628, 46.385],
-    ["M9", 384.628, 49.385],
-    ["M9", 384.628, 52.385],
-    ["M9", 396.628, 96.385],
-    ["M9", 396.628, 99.385],
-    ["M9", 396.628, 102.385],
-    ["M9", 392.628, 93.385],
-    ["M9", 392.628, 96.385],
-    ["M9", 392.628, 99.385],
-    ["M9", 392.628, 102.385],
-    ["M9", 392.628, 105.385],
-    ["M9", 388.628, 93.385],
-    ["M9", 388.628, 96.385],
-    ["M9", 388.628, 99.385],
-    ["M9", 388.628, 102.385],
-    ["M9", 388.628, 105.385],
-    ["M9", 384.628, 96.385],
-    ["M9", 384.628, 99.385],
-    ["M9", 384.628, 102.385],
-    ["M9", 446.628, 46.385],
-    ["M9", 446.628, 49.385],
-    ["M9", 446.628, 52.385],
-    ["M9", 442.628, 43.385],
-    ["M9", 442.628, 46.385],
-    ["M9", 442.628, 49.385],
-    ["M9", 442.628, 52.385],
-    ["M9", 442.628, 55.385],
-    ["M9", 438.628, 43.385],
-    ["M9", 438.628, 46.385],
-    ["M9", 438.628, 49.385],
-    ["M9", 438.628, 52.385],
-    ["M9", 438.628, 55.385],
-    ["M9", 434.628, 46.385],
-    ["M9", 434.628, 49.385],
-    ["M9", 434.628, 52.385],
-    ["M9", 446.628, 96.385],
-    ["M9", 446.628, 99.385],
-    ["M9", 446.628, 102.385],
-    ["M9", 442.628, 93.385],
-    ["M9", 442.628, 96.385],
-    ["M9", 442.628, 99.385],
-    ["M9", 442.628, 102.385],
-    ["M9", 442.628, 105.385],
-    ["M9", 438.628, 93.385],
-    ["M9", 438.628, 96.385],
-    ["M9", 438.628, 99.385],
-    ["M9", 438.628, 102.385],
-    ["M9", 438.628, 105.385],
-    ["M9", 434.628, 96.385],
-    ["M9", 434.628, 99.385],
-    ["M9", 434.628, 102.385],
-    ["M9", 496.628, 46.385],
-    ["M9", 496.628, 49.385],
-    ["M9", 496.628, 52.385],
-    ["M9", 492.628, 43.385],
-    ["M9", 492.628, 46.385],
-    ["M9", 492.628, 49.385],
-    ["M9", 492.628, 52.385],
-    ["M9", 492.628, 55.385],
-    ["M9", 488.628, 43.385],
-    ["M9", 488.628, 46.385],
-    ["M9", 488.628, 49.385],
-    ["M9", 488.628, 52.385],
-    ["M9", 488.628, 55.385],
-    ["M9", 484.628, 46.385],
-    ["M9", 484.628, 49.385],
-    ["M9", 484.628, 52.385],
-    ["M9", 496.628, 96.385],
-    ["M9", 496.628, 99.385],
-    ["M9", 496.628, 102.385],
-    ["M9", 492.628, 93.385],
-    ["M9", 492.628, 96.385],
-    ["M9", 492.628, 99.385],
-    ["M9", 492.628, 102.385],
-    ["M9", 492.628, 105.385],
-    ["M9", 488.628, 93.385],
-    ["M9", 488.628, 96.385],
-    ["M9", 488.628, 99.385],
-    ["M9", 488.628, 102.385],
-    ["M9", 488.628, 105.385],
-    ["M9", 484.628, 96.385],
-    ["M9", 484.628, 99.385],
-    ["M9", 484.628, 102.385],
-    ["M9", 546.628, 46.385],
-    ["M9", 546.628, 49.385],
-    ["M9", 546.628, 52.385],
-    ["M9", 542.628, 43.385],
-    ["M9", 542.628, 46.385],
-    ["M9", 542.628, 49.385],
-    ["M9", 542.628, 52.385],
-    ["M9", 542.628, 55.385],
-    ["M9", 538.628, 43.385],
-    ["M9", 538.628, 46.385],
-    ["M9", 538.628, 49.385],
-    ["M9", 538.628, 52.385],
-    ["M9", 538.628, 55.385],
-    ["M9", 534.628, 46.385],
-    ["M9", 534.628, 49.385],
-    ["M9", 534.628, 52.385],
-    ["M9", 546.628, 96.385],
-    ["M9", 546.628, 99.385],
-    ["M9", 546.628, 102.385],
-    ["M9", 542.628, 93.385],
-    ["M9", 542.628, 96.385],
-    ["M9", 542.628, 99.385],
-    ["M9", 542.628, 102.385],
-    ["M9", 542.628, 105.385],
-    ["M9", 538.628, 93.385],
-    ["M9", 538.628, 96.385],
-    ["M9", 538.628, 99.385],
-    ["M9", 538.628, 102.385],
-    ["M9", 538.628, 105.385],
-    ["M9", 534.628, 96.385],
-    ["M9", 534.628, 99.385],
-    ["M9", 534.628, 102.385],
+    ["M9", 53.405, 48.005],
+    ["M9", 53.405, 51.005],
+    ["M9", 53.405, 54.005],
+    ["M9", 49.405, 45.005],
+    ["M9", 49.405, 48.005],
+    ["M9", 49.405, 51.005],
+    ["M9", 49.405, 54.005],
+    ["M9", 49.405, 57.005],
+    ["M9", 45.405, 45.005],
+    ["M9", 45.405, 48.005],
+    ["M9", 45.405, 51.005],
+    ["M9", 45.405, 54.005],
+    ["M9", 45.405, 57.005],
+    ["M9", 41.405, 48.005],
+    ["M9", 41.405, 51.005],
+    ["M9", 41.405, 54.005],
+    ["M9", 53.405, 98.005],
+    ["M9", 53.405, 101.005],
+    ["M9", 53.405, 104.005],
+    ["M9", 49.405, 95.005],
+    ["M9", 49.405, 98.005],
+    ["M9", 49.405, 101.005],
+    ["M9", 49.405, 104.005],
+    ["M9", 49.405, 107.005],
+    ["M9", 45.405, 95.005],
+    ["M9", 45.405, 98.005],
+    ["M9", 45.405, 101.005],
+    ["M9", 45.405, 104.005],
+    ["M9", 45.405, 107.005],
+    ["M9", 41.405, 98.005],
+    ["M9", 41.405, 101.005],
+    ["M9", 41.405, 104.005],
+    ["M9", 103.405, 48.005],
+    ["M9", 103.405, 51.005],
+    ["M9", 103.405, 54.005],
+    ["M9", 99.405, 45.005],
+    ["M9", 99.405, 48.005],
+    ["M9", 99.405, 51.005],
+    ["M9", 99.405, 54.005],
+    ["M9", 99.405, 57.005],
+    ["M9", 95.405, 45.005],
+    ["M9", 95.405, 48.005],
+    ["M9", 95.405, 51.005],
+    ["M9", 95.405, 54.005],
+    ["M9", 95.405, 57.005],
+    ["M9", 91.405, 48.005],
+    ["M9", 91.405, 51.005],
+    ["M9", 91.405, 54.005],
+    ["M9", 103.405, 98.005],
+    ["M9", 103.405, 101.005],
+    ["M9", 103.405, 104.005],
+    ["M9", 99.405, 95.005],
+    ["M9", 99.405, 98.005],
+    ["M9", 99.405, 101.005],
+    ["M9", 99.405, 104.005],
+    ["M9", 99.405, 107.005],
+    ["M9", 95.405, 95.005],
+    ["M9", 95.405, 98.005],
+    ["M9", 95.405, 101.005],
+    ["M9", 95.405, 104.005],
+    ["M9", 95.405, 107.005],
+    ["M9", 91.405, 98.005],
+    ["M9", 91.405, 101.005],
+    ["M9", 91.405, 104.005],
+    ["M9", 153.405, 48.005],
+    ["M9", 153.405, 51.005],
+    ["M9", 153.405, 54.005],
+    ["M9", 149.405, 45.005],
+    ["M9", 149.405, 48.005],
+    ["M9", 149.405, 51.005],
+    ["M9", 149.405, 54.005],
+    ["M9", 149.405, 57.005],
+    ["M9", 145.405, 45.005],
+    ["M9", 145.405, 48.005],
+    ["M9", 145.405, 51.005],
+    ["M9", 145.405, 54.005],
+    ["M9", 145.405, 57.005],
+    ["M9", 141.405, 48.005],
+    ["M9", 141.405, 51.005],
+    ["M9", 141.405, 54.005],
+    ["M9", 153.405, 98.005],
+    ["M9", 153.405, 101.005],
+    ["M9", 153.405, 104.005],
+    ["M9", 149.405, 95.005],
+    ["M9", 149.405, 98.005],
+    ["M9", 149.405, 101.005],
+    ["M9", 149.405, 104.005],
+    ["M9", 149.405, 107.005],
+    ["M9", 145.405, 95.005],
+    ["M9", 145.405, 98.005],
+    ["M9", 145.405, 101.005],
+    ["M9", 145.405, 104.005],
+    ["M9", 145.405, 107.005],
+    ["M9", 141.405, 98.005],
+    ["M9", 141.405, 101.005],
+    ["M9", 141.405, 104.005],
+    ["M9", 203.405, 48.005],
+    ["M9", 203.405, 51.005],
+    ["M9", 203.405, 54.005],
+    ["M9", 199.405, 45.005],
+    ["M9", 199.405, 48.005],
+    ["M9", 199.405, 51.005],
+    ["M9", 199.405, 54.005],
+    ["M9", 199.405, 57.005],
+    ["M9", 195.405, 45.005],
+    ["M9", 195.405, 48.005],
+    ["M9", 195.405, 51.005],
+    ["M9", 195.405, 54.005],
+    ["M9", 195.405, 57.005],
+    ["M9", 191.405, 48.005],
+    ["M9", 191.405, 51.005],
+    ["M9", 191.405, 54.005],
+    ["M9", 203.405, 98.005],
+    ["M9", 203.405, 101.005],
+    ["M9", 203.405, 104.005],
+    ["M9", 199.405, 95.005],
+    ["M9", 199.405, 98.005],
+    ["M9", 199.405, 101.005],
+    ["M9", 199.405, 104.005],
+    ["M9", 199.405, 107.005],
+    ["M9", 195.405, 95.005],
+    ["M9", 195.405, 98.005],
+    ["M9", 195.405, 101.005],
+    ["M9", 195.405, 104.005],
+    ["M9", 195.405, 107.005],
+    ["M9", 191.405, 98.005],
+    ["M9", 191.405, 101.005],
+    ["M9", 191.405, 104.005],
+    ["M9", 253.405, 48.005],
+    ["M9", 253.405, 51.005],
+    ["M9", 253.405, 54.005],
+    ["M9", 249.405, 45.005],
+    ["M9", 249.405, 48.005],
+    ["M9", 249.405, 51.005],
+    ["M9", 249.405, 54.005],
+    ["M9", 249.405, 57.005],
+    ["M9", 245.405, 45.005],
+    ["M9", 245.405, 48.005],
+    ["M9", 245.405, 51.005],
+    ["M9", 245.405, 54.005],
+    ["M9", 245.405, 57.005],
+    ["M9", 241.405, 48.005],
+    ["M9", 241.405, 51.005],
+    ["M9", 241.405, 54.005],
+    ["M9", 253.405, 98.005],
+    ["M9", 253.405, 101.005],
+    ["M9", 253.405, 104.005],
+    ["M9", 249.405, 95.005],
+    ["M9", 249.405, 98.005],
+    ["M9", 249.405, 101.005],
+    ["M9", 249.405, 104.005],
+    ["M9", 249.405, 107.005],
+    ["M9", 245.405, 95.005],
+    ["M9", 245.405, 98.005],
+    ["M9", 245.405, 101.005],
+    ["M9", 245.405, 104.005],
+    ["M9", 245.405, 107.005],
+    ["M9", 241.405, 98.005],
+    ["M9", 241.405, 101.005],
+    ["M9", 241.405, 104.005],
+    ["M9", 303.405, 48.005],
+    ["M9", 303.405, 51.005],
+    ["M9", 303.405, 54.005],
+    ["M9", 299.405, 45.005],
+    ["M9", 299.405, 48.005],
+    ["M9", 299.405, 51.005],
+    ["M9", 299.405, 54.005],
+    ["M9", 299.405, 57.005],
+    ["M9", 295.405, 45.005],
+    ["M9", 295.405, 48.005],
+    ["M9", 295.405, 51.005],
+    ["M9", 295.405, 54.005],
+    ["M9", 295.405, 57.005],
+    ["M9", 291.405, 48.005],
+    ["M9", 291.405, 51.005],
+    ["M9", 291.405, 54.005],
+    ["M9", 303.405, 98.005],
+    ["M9", 303.405, 101.005],
+    ["M9", 303.405, 104.005],
+    ["M9", 299.405, 95.005],
+    ["M9", 299.405, 98.005],
+    ["M9", 299.405, 101.005],
+    ["M9", 299.405, 104.005],
+    ["M9", 299.405, 107.005],
+    ["M9", 295.405, 95.005],
+    ["M9", 295.405, 98.005],
+    ["M9", 295.405, 101.005],
+    ["M9", 295.405, 104.005],
+    ["M9", 295.405, 107.005],
+    ["M9", 291.405, 98.005],
+    ["M9", 291.405, 101.005],
+    ["M9", 291.405, 104.005],
+    ["M9", 353.405, 48.005],
+    ["M9", 353.405, 51.005],
+    ["M9", 353.405, 54.005],
+    ["M9", 349.405, 45.005],
+    ["M9", 349.405, 48.005],
+    ["M9", 349.405, 51.005],
+    ["M9", 349.405, 54.005],
+    ["M9", 349.405, 57.005],
+    ["M9", 345.405, 45.005],
+    ["M9", 345.405, 48.005],
+    ["M9", 345.405, 51.005],
+    ["M9", 345.405, 54.005],
+    ["M9", 345.405, 57.005],
+    ["M9", 341.405, 48.005],
+    ["M9", 341.405, 51.005],
+    ["M9", 341.405, 54.005],
+    ["M9", 353.405, 98.005],
+    ["M9", 353.405, 101.005],
+    ["M9", 353.405, 104.005],
+    ["M9", 349.405, 95.005],
+    ["M9", 349.405, 98.005],
+    ["M9", 349.405, 101.005],
+    ["M9", 349.405, 104.005],
+    ["M9", 349.405, 107.005],
+    ["M9", 345.405, 95.005],
+    ["M9", 345.405, 98.005],
+    ["M9", 345.405, 101.005],
+    ["M9", 345.405, 104.005],
+    ["M9", 345.405, 107.005],
+    ["M9", 341.405, 98.005],
+    ["M9", 341.405, 101.005],
+    ["M9", 341.405, 104.005],
+    ["M9", 403.405, 48.005],
+    ["M9", 403.405, 51.005],
+    ["M9", 403.405, 54.005],
+    ["M9", 399.405, 45.005],
+    ["M9", 399.405, 48.005],
+    ["M9", 399.405, 51.005],
+    ["M9", 399.405, 54.005],
+    ["M9", 399.405, 57.005],
+    ["M9", 395.405, 45.005],
+    ["M9", 395.405, 48.005],
+    ["M9", 395.405, 51.005],
+    ["M9", 395.405, 54.005],
+    ["M9", 395.405, 57.005],
+    ["M9", 391.405, 48.005],
+    ["M9", 391.405, 51.005],
+    ["M9", 391.405, 54.005],
+    ["M9", 403.405, 98.005],
+    ["M9", 403.405, 101.005],
+    ["M9", 403.405, 104.005],
+    ["M9", 399.405, 95.005],
+    ["M9", 399.405, 98.005],
+    ["M9", 399.405, 101.005],
+    ["M9", 399.405, 104.005],
+    ["M9", 399.405, 107.005],
+    ["M9", 395.405, 95.005],
+    ["M9", 395.405, 98.005],
+    ["M9", 395.405, 101.005],
+    ["M9", 395.405, 104.005],
+    ["M9", 395.405, 107.005],
+    ["M9", 391.405, 98.005],
+    ["M9", 391.405, 101.005],
+    ["M9", 391.405, 104.005],
+    ["M9", 453.405, 48.005],
+    ["M9", 453.405, 51.005],
+    ["M9", 453.405, 54.005],
+    ["M9", 449.405, 45.005],
+    ["M9", 449.405, 48.005],
+    ["M9", 449.405, 51.005],
+    ["M9", 449.405, 54.005],
+    ["M9", 449.405, 57.005],
+    ["M9", 445.405, 45.005],
+    ["M9", 445.405, 48.005],
+    ["M9", 445.405, 51.005],
+    ["M9", 445.405, 54.005],
+    ["M9", 445.405, 57.005],
+    ["M9", 441.405, 48.005],
+    ["M9", 441.405, 51.005],
+    ["M9", 441.405, 54.005],
+    ["M9", 453.405, 98.005],
+    ["M9", 453.405, 101.005],
+    ["M9", 453.405, 104.005],
+    ["M9", 449.405, 95.005],
+    ["M9", 449.405, 98.005],
+    ["M9", 449.405, 101.005],
+    ["M9", 449.405, 104.005],
+    ["M9", 449.405, 107.005],
+    ["M9", 445.405, 95.005],
+    ["M9", 445.405, 98.005],
+    ["M9", 445.405, 101.005],
+    ["M9", 445.405, 104.005],
+    ["M9", 445.405, 107.005],
+    ["M9", 441.405, 98.005],
+    ["M9", 441.405, 101.005],
+    ["M9", 441.405, 104.005],
+    ["M9", 503.405, 48.005],
+    ["M9", 503.405, 51.005],
+    ["M9", 503.405, 54.005],
+    ["M9", 499.405, 45.005],
+    ["M9", 499.405, 48.005],
+    ["M9", 499.405, 51.005],
+    ["M9", 499.405, 54.005],
+    ["M9", 499.405, 57.005],
+    ["M9", 495.405, 45.005],
+    ["M9", 495.405, 48.005],
+    ["M9", 495.405, 51.005],
+    ["M9", 495.405, 54.005],
+    ["M9", 495.405, 57.005],
+    ["M9", 491.405, 48.005],
+    ["M9", 491.405, 51.005],
+    ["M9", 491.405, 54.005],
+    ["M9", 503.405, 98.005],
+    ["M9", 503.405, 101.005],
+    ["M9", 503.405, 104.005],
+    ["M9", 499.405, 95.005],
+    ["M9", 499.405, 98.005],
+    ["M9", 499.405, 101.005],
+    ["M9", 499.405, 104.005],
+    ["M9", 499.405, 107.005],
+    ["M9", 495.405, 95.005],
+    ["M9", 495.405, 98.005],
+    ["M9", 495.405, 101.005],
+    ["M9", 495.405, 104.005],
+    ["M9", 495.405, 107.005],
+    ["M9", 491.405, 98.005],
+    ["M9", 491.405, 101.005],
+    ["M9", 491.405, 104.005],
+    ["M9", 553.405, 48.005],
+    ["M9", 553.405, 51.005],
+    ["M9", 553.405, 54.005],
+    ["M9", 549.405, 45.005],
+    ["M9", 549.405, 48.005],
+    ["M9", 549.405, 51.005],
+    ["M9", 549.405, 54.005],
+    ["M9", 549.405, 57.005],
+    ["M9", 545.405, 45.005],
+    ["M9", 545.405, 48.005],
+    ["M9", 545.405, 51.005],
+    ["M9", 545.405, 54.005],
+    ["M9", 545.405, 57.005],
+    ["M9", 541.405, 48.005],
+    ["M9", 541.405, 51.005],
+    ["M9", 541.405, 54.005],
+    ["M9", 553.405, 98.005],
+    ["M9", 553.405, 101.005],
+    ["M9", 553.405, 104.005],
+    ["M9", 549.405, 95.005],
+    ["M9", 549.405, 98.005],
+    ["M9", 549.405, 101.005],
+    ["M9", 549.405, 104.005],
+    ["M9", 549.405, 107.005],
+    ["M9", 545.405, 95.005],
+    ["M9", 545.405, 98.005],
+    ["M9", 545.405, 101.005],
+    ["M9", 545.405, 104.005],
+    ["M9", 545.405, 107.005],
+    ["M9", 541.405, 98.005],
+    ["M9", 541.405, 101.005],
+    ["M9", 541.405, 104.005],
 ]
