@@ -179,7 +179,7 @@ ci-model:
 	python3 -m pytest -q model
 
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff_bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff_bench
 
 ci-early: $(FLOW_DIR)/6_place_detail.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_place_detail.def --out build/signoff_early
