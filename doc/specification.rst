@@ -418,7 +418,14 @@ The block is a 4:1 strip between two neighbours, with residuals entering on the 
 
 Macro pins are all on one vertical edge (the west edge of the macro's own view), so macros stand in facing pairs, the western one mirrored (MY) and the eastern one as drawn (R0), and each pair shares one pin channel that opens into the north band. Channels are sized in proportion to the signal pins they serve (about 520 for a 256x256 macro). From west to east the row holds the snapshot P next to the APB and builder logic, the luma tables T0 and T1, the luma store banks C0 and C1, the transpose buffer XA, the residual buffers R0 and R1 under the middle of the north edge with a 10 um gap between them for the decision port, XB, the chroma store bank C2, and the chroma tables T2 and T3 at the east end. Each lane sits in the channel in front of its table, the front end in the middle of the strip, and the builder's table writes and the BIST bus cross the strip through register stages.
 
-Registers on the ``res_`` and ``dec_`` ports are placed at their pins and balanced to within 30 ps of the mean clock arrival. The clock enters on the west edge and runs east along the upper bump row. Clock buffers and clock gates are kept within about 15 um of a bump row.
+Registers on the ``res_`` and ``dec_`` ports are placed at their pins and balanced to within 30 ps of the mean clock arrival. The clock enters on the west edge and runs east along the upper bump row. Clock gates and the buffers of the trunk and branches are kept within about 15 um of a bump row, where the static drop is least.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree is built on the placed registers with the wire values of M5 and is routed on M5 to M7 to match. Its root stands at the ``clk`` pin and its upper levels along the upper bump row. After the tree is built, the clock gates and every tree buffer that drives no register are moved to within 12 um of the nearest bump row, and the leaf buffers stay by their registers. Each macro clock pin then hangs on a tap buffer of its own, fed from a branch that arrives about 60 ps ahead of the registers' mean, with delay buffers where no branch is early enough. The registers' arrivals spread further on the routes than on the tree's wire estimate, so after the first global route every port register more than 12 ps from the mean moves its clock pin to a nearby leaf that leaves it at the mean.
+
+Setup is repaired after the tree with the port budgets taken from the tree. Hold is repaired once, on the global routes, with 10 ps in hand, and the last setup and hold misses by an ECO on the extracted wires of the routed design. ``pclk`` has a tree of its own for the APB registers and synchronizers.
 
 Power grid
 ~~~~~~~~~~
