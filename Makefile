@@ -184,6 +184,11 @@ ci-bench:
 ci-early: $(FLOW_DIR)/6_place_detail.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_place_detail.def --out build/signoff_early
 
-# the whole sign-off of the routed design; runs outside CI
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff_full
+# Everything from the RTL to the GDS and the hand-off views, the whole sign-off of the routed design, and the
+# project's own checks of what sign-off does not measure. It runs outside CI; the own checks run whatever the
+# verdict, and any failure fails the target.
+signoff: $(FLOW_DIR)/final.gds views
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(TARGETS_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory -k check-targets scan-shift reset-x ir-maps || status=1; \
+	exit $$status

@@ -6,9 +6,9 @@ This note is for the team that places ``hubli_tsd`` in an encoder core. The spec
 Placement and supply
 --------------------
 
-The block is a strip of about 616 x 157 um (the outline is fixed at RTL freeze) that abuts motion compensation on its north edge and the entropy coder on its south edge. The residual pins are in the middle of the north edge and the decision pins in the middle of the south edge. APB, clocks, resets and test pins are on the west edge.
+The block is a strip of 594.810 x 152.010 um, fixed at RTL freeze, that abuts motion compensation on its north edge and the entropy coder on its south edge. The residual pins are in the middle of the north edge and the decision pins in the middle of the south edge. APB, clocks, resets and test pins are on the west edge.
 
-Power enters only from the bumps above the block, on the chip's 50 um pitch of each supply, in two rows centred on the strip. The block's M9 straps run north to south under the bump columns, and the landing of each bump must fall on them. The block's own static drop budget is 2.4% of the supply at power-virus power, 1.6% at clock buffers and clock gates. In a hierarchy the chip's own grid drop adds to these figures, so the levels share the limit.
+Power enters only from the bumps above the block, on the chip's 50 um pitch of each supply, in two rows centred on the strip at y = 51.005 and 101.005 um from the block's south edge. VDD bump columns stand at x = 22.405 + 50k um (k = 0 to 11) and VSS columns 25 um east of them (k = 0 to 10). The block's M9 straps run north to south under the bump columns, and the 14 um landing of each bump must fall on them. The block's own static drop budget is 2.4% of the supply at power-virus power, 1.6% at clock buffers and clock gates. In a hierarchy the chip's own grid drop adds to these figures, so the levels share the limit.
 
 Clocks and timing
 -----------------
@@ -31,6 +31,11 @@ Firmware sequence
 1. After reset, write the snapshot (64 words, slices 0 to 7 each) and the eight segments.
 2. Start the frame. For each later frame, write the new snapshot and segment values at any time during the previous frame. They apply from the next frame start.
 3. To run the memory test, wait for ``STATUS`` to show the unit idle and no frame open, write ``BIST_START``, and poll ``BIST_RESULT`` until done. The test leaves every memory at zero, so write the snapshot again before the next frame.
+
+Views
+-----
+
+``make views`` writes the views for chip integration into ``build/flow/views``: the GDS, the netlist, a LEF abstract, a Liberty model for each corner, the SPEF and the SDC. Each Liberty model comes from a session with that corner alone, and the models leave the neighbours' driving cells out, so that the integrating design times its own drivers. The macros have a typical timing view only, so every figure that depends on them is an estimate.
 
 Test
 ----
