@@ -38,51 +38,122 @@ flush $report
 
 # Port registers back to the mean arrival. The tree is balanced on estimated wires, and on the routes the
 # registers at the res_ and dec_ pins came out up to 39 ps late. A register more than 12 ps off moves its clock
-# pin to the nearest leaf net whose driver leaves it about at the mean; the first routes show which.
+# pin to the nearest leaf net that leaves it about at the mean, on the same side of the same clock gate and with
+# the same number of inversions from the port, so that it is clocked exactly as before but for the time.
+
+# each net of the clock tree, with the gate above it and the parity of the inversions on the way
+proc clock_net_branches {port} {
+    set branches {}
+    set front [list [list [[ord::get_db_block] findNet $port] free 0]]
+    while {[llength $front]} {
+        set next {}
+        foreach item $front {
+            lassign $item net gate inverted
+            dict set branches [$net getName] "$gate/$inverted"
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(BUF|INV|HB|ICG)} $master]} continue
+                if {[string match ICG* $master] && [[$iterm getMTerm] getName] ne "CLK"} continue
+                set below_gate [expr {[string match ICG* $master] ? [$inst getName] : $gate}]
+                set below_inverted [expr {[string match INV* $master] ? !$inverted : $inverted}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [list [$output getNet] $below_gate $below_inverted]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $branches
+}
+
 set port_reach 60.0
 set port_window 12.0
 set ports_moved 0
+set gates_moved 0
 for {set round 0} {$round < 2} {incr round} {
     set mean_arrival [mean [dict values [clock_arrivals [clock_sinks] max]]]
+    set branches [clock_net_branches clk]
     set leaves {}
-    foreach entry [clock_cells clk] {
-        lassign $entry inst depth gated
-        if {$gated || [string match ICG* [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set net [$iterm getNet]
-            set sinks [lmap load [$net getITerms] { expr {[$load isClocked] ? $load : [continue]} }]
-            if {![llength $sinks]} continue
-            set times [lmap load $sinks {
-                get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise
-            }]
-            lassign [$inst getLocation] x y
-            lappend leaves [list $net [mean $times] [um $x] [um $y]]
-        }
+    set tree_nets {}
+    dict for {name branch} $branches {
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [[$driver getInst] getLocation] x y
+        set driver_time [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        lappend tree_nets [list $net $driver_time [um $x] [um $y] $branch]
+        set sinks [lmap load [$net getITerms] { expr {[$load isClocked] ? $load : [continue]} }]
+        if {![llength $sinks]} continue
+        set times [lmap load $sinks {
+            get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise
+        }]
+        lassign [[$driver getInst] getLocation] x y
+        lappend leaves [list $net [mean $times] [um $x] [um $y] $branch]
     }
     global_route -start_incremental
     dict for {pin time} [clock_arrivals [port_registers] max] {
         set offset [expr {$time - $mean_arrival}]
         if {abs($offset) <= $port_window} continue
         set dbinst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set clock_pin [$dbinst findITerm [get_property $pin name]]
+        set own_net [$clock_pin getNet]
+        if {![dict exists $branches [$own_net getName]]} continue
+        set own_branch [dict get $branches [$own_net getName]]
         lassign [$dbinst getLocation] x y
         set best {}
         foreach leaf $leaves {
-            lassign $leaf net leaf_time leaf_x leaf_y
+            lassign $leaf net leaf_time leaf_x leaf_y branch
+            if {$branch ne $own_branch} continue
             set distance [expr {abs($leaf_x - [um $x]) + abs($leaf_y - [um $y])}]
             if {$distance > $port_reach || abs($leaf_time - $mean_arrival) > $port_window / 2} continue
             if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
         }
-        if {$best eq ""} continue
-        set clock_pin [$dbinst findITerm [get_property $pin name]]
+        if {$best eq "" || [lindex $best 0] eq $own_net} continue
         $clock_pin disconnect
         $clock_pin connect [lindex $best 0]
         incr ports_moved
     }
+
+    # Port registers behind a clock gate can only move within its branch, so where they are off as a whole, the
+    # gate's own clock pin moves to a net of the gate's branch that arrives that much earlier or later.
+    set gate_offsets {}
+    dict for {pin time} [clock_arrivals [port_registers] max] {
+        set dbinst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set net [[$dbinst findITerm [get_property $pin name]] getNet]
+        if {![dict exists $branches [$net getName]]} continue
+        set gate [lindex [split [dict get $branches [$net getName]] /] 0]
+        if {$gate ne "free"} { dict lappend gate_offsets $gate [expr {$time - $mean_arrival}] }
+    }
+    dict for {gate offsets} $gate_offsets {
+        set offset [mean $offsets]
+        if {abs($offset) <= $port_window} continue
+        set icg [$block findInst $gate]
+        set clock_in [$icg findITerm CLK]
+        set in_net [$clock_in getNet]
+        set in_branch [dict get $branches [$in_net getName]]
+        set target [expr {[get_property [get_pins [$icg getName]/CLK] arrival_max_rise] - $offset}]
+        lassign [$icg getLocation] x y
+        set best {}
+        foreach candidate $tree_nets {
+            lassign $candidate net driver_time net_x net_y branch
+            if {$branch ne $in_branch} continue
+            set distance [expr {abs($net_x - [um $x]) + abs($net_y - [um $y])}]
+            if {$distance > $port_reach || abs($driver_time - $target) > $port_window / 2} continue
+            if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+        }
+        if {$best eq "" || [lindex $best 0] eq $in_net} continue
+        $clock_in disconnect
+        $clock_in connect [lindex $best 0]
+        incr gates_moved
+    }
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
-puts $report "port registers moved to another leaf: $ports_moved"
+puts $report "port registers moved to another leaf: $ports_moved, clock gates of port registers moved: $gates_moved"
 
 repair_design
 global_route -start_incremental
