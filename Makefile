@@ -19,7 +19,7 @@ include tools/sim.mk
 include tools/targets.mk
 
 .PHONY: synth floorplan pdn place cts route eco gds views check-floorplan check-floorplan-bad check-targets check-targets-bad ir-early \
-	ir-maps picture place-ci eqcheck FORCE
+	ir-maps picture readme-picture place-ci eqcheck FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYN_DIR)/hubli_tsd.v $(SYN_DIR)/cells_by_unit.txt
@@ -77,6 +77,10 @@ check-targets-bad:
 ir-maps: $(TARGETS_SIGNOFF)/ir/VDD.voltage.csv $(TARGETS_SIGNOFF)/ir/VSS.voltage.csv flow/ir_map.py
 	python3 flow/ir_map.py $(TARGETS_SIGNOFF)/ir/VDD.voltage.csv VDD $(FLOW_DIR)/ir_signoff_VDD.png
 	python3 flow/ir_map.py $(TARGETS_SIGNOFF)/ir/VSS.voltage.csv VSS $(FLOW_DIR)/ir_signoff_VSS.png
+
+# the README's picture: the viewer draws standard cells only in wide pictures, so it is drawn wide and shrunk
+readme-picture: $(FLOW_DIR)/routed.png flow/shrink_png.py
+	python3 flow/shrink_png.py $< doc/layout.png 2
 
 # Content stamps: a stamp holds the hashes of a step's inputs and is rewritten only when they change, so that a step
 # is remade when the content of its inputs changes, whatever their dates.

@@ -450,12 +450,12 @@ The limits are 3% static drop per rail at 1.25 times power-virus power and 2% at
 Modes
 ~~~~~
 
-=========  =====================  ==========================================
-mode       clocks                 held
-=========  =====================  ==========================================
+=========  ======================  ==========================================
+mode       clocks                  held
+=========  ======================  ==========================================
 func       clk 1.0 ns, pclk 10 ns  test_mode 0, scan_en 0
 shift      both 10 ns              test_mode 1, scan_en 1
 bist       clk 1.0 ns, pclk 10 ns  test_mode 0, scan_en 0, BIST select 1
-=========  =====================  ==========================================
+=========  ======================  ==========================================
 
 Scan is mux-D with ASAP7 scan flops in 16 chains: 15 in ``clk`` and one in ``pclk``. Chains are stitched by location after the first placement, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.

@@ -43,21 +43,31 @@ Detailed routing
 
 Fill and decaps were placed first. The router finished in 45 s with no violation. On the extracted wires:
 
-=======================  ==========  ===========
-figure                   slow        fast
-=======================  ==========  ===========
-setup WNS                -143.6 ps   +184.2 ps
-hold WNS                 +8.9 ps     +1.1 ps
-mean insertion           414.2 ps    241.0 ps
-register spread          69.4 ps     52.2 ps
-port registers           -12.8 to +18.1 ps from the mean
-macro clock pins         50 to 81 ps ahead   21 to 44 ps ahead
-=======================  ==========  ===========
+=======================  =====================  =====================
+figure                   slow                   fast
+=======================  =====================  =====================
+setup WNS                -143.6 ps              +184.2 ps
+hold WNS                 +8.9 ps                +1.1 ps
+mean insertion           414.2 ps               241.0 ps
+register spread          69.4 ps                52.2 ps
+port registers           -12.8 to +18.1 ps      -5.8 to +13.7 ps
+macro clock pins ahead   50 to 81 ps            21 to 44 ps
+=======================  =====================  =====================
 
 The GDS merge took 23 s; the macros stay empty cells, since they have no layout.
 
-A trial sign-off run on this layout (without the bench, coverage, mutants, gate simulation and the RTL proof) passed
-placement, grid, crossings and LVS. The structure check failed on 13 unread inputs (the two low APB address bits,
-``apb_pprot`` and others), which need entries with their reasons.
+A trial sign-off run on this layout, without the bench, coverage, mutants, gate simulation and the RTL proof,
+passed size, placement, grid, crossings, LVS, equivalence (27 minutes), power, macros, parasitics, electrical,
+corners and IR. Its setup check failed as expected (-131 ps in func and bist at the slow corner, against -143.6 ps
+from the flow's own extraction), hold passed (+0.4 ps at the fast corner, +1.1 ps by the flow), and structure
+failed on 13 unread inputs (the two low APB address bits, ``apb_pprot`` and ``res_data[127:120]``), which now
+have entries with their reasons. The run was stopped before clocks, sdc, routing and DRC had finished, to free
+memory for the sign-off of the frozen RTL.
 
-Not run: power and IR with the cell load, and the timing of the sign-off run, which this RTL could not meet.
+A separate power and IR run on the same layout read 129.6 mW for the power virus at the typical corner and a
+worst static drop of 1.62% (11.35 mV, VSS) against 2.4%. The project's target check found the drop at clock
+cells at 1.603% on VDD and 1.621% on VSS against 1.6%, one clock buffer on each rail, both beside a macro edge
+(``doc/ir/VDD_m5_10um.png`` and ``doc/ir/VSS_m5_10um.png``, 0 to 16.8 mV from dark blue to red). The cells around
+them averaged about 2 mV, so the M5 straps that tie the cell rails down now stand every 5.4 um for each rail
+instead of 10.8 um. SLVT cells were 14.2% of the standard cells, and the utilization 52.9% at the floorplan and
+59.9% routed.

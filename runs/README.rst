@@ -9,4 +9,7 @@ no.  date        RTL                                     stage reached        WN
 001  2026-12-20  six lanes, first full RTL               synthesis            -0.359    -194.6    -          -         -      192,250   ``001-first-synthesis.rst``
 002  2026-12-20  four lanes, 16-point transform engine   detailed placement   -0.521    -796      -          0         -      156,824   ``002-first-placement.rst``
 003  2026-12-20  half-rate pipes and quantizers          detailed placement   -0.793    -599      -          -         -      124,282   ``003-half-rate-front-end.rst``
+004  2026-12-20  half-rate pipes, as 003                  detailed route       -0.1436   -57.8     +0.0011    0         0      124,282   ``004-first-clock-tree-and-route.rst``
+005  2026-12-20  quantizer and engine stages split       detailed placement   -0.0022   -0.0022   -          -         -      138,680   ``005-placed-timing-closure.rst``
+006  2026-12-20  frozen RTL (a9cc626)                    floorplan            -         -         -          -         -      138,680   ``006-rtl-freeze.rst``
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================
