@@ -324,8 +324,20 @@ module tb_hubli_tsd;
     endcase
   endfunction
 
+  // The ports are defined from the edge at which the synchronized core reset asserts, three edges after rst_n
+  // falls; before the first reset the registers behind them may hold anything.
+  int reset_edges = 0;
+  logic outputs_defined = 1'b0;
+
   always @(posedge clk) begin
-    if (dec_valid && dec_ready) begin
+    if (!rst_n && reset_edges < 4) begin
+      reset_edges = reset_edges + 1;
+    end
+    outputs_defined = (reset_edges >= 4);
+  end
+
+  always @(posedge clk) begin
+    if (outputs_defined && dec_valid && dec_ready) begin
       take_decision(dec_data);
     end
 

@@ -25,6 +25,7 @@ module fakeram_256x128 (
     integer high;
     integer at;
     integer k;
+    integer front;
     reg same;
     begin
       listed = 1'b0;
@@ -33,8 +34,14 @@ module fakeram_256x128 (
         if (high == 256 || names[8*high +: 8] == "," || names[8*high +: 8] == 8'd0) begin
           if (high > low) begin
             for (at = 0; at + high - low <= 256; at = at + 1) begin
-              same = (at == 0 || path[8*(at-1) +: 8] == ".")
-                  && (at + high - low == 256 || path[8*(at+high-low) +: 8] == "." || path[8*(at+high-low) +: 8] == 8'd0);
+              // the name starts a component, or follows the u_ or backslash that a flattened netlist puts there
+              front = at + high - low;
+              same = (at == 0 || path[8*(at-1) +: 8] == "." || path[8*(at-1) +: 8] == " ")
+                  && (front == 256 || path[8*front +: 8] == "." || path[8*front +: 8] == 8'd0
+                      || path[8*front +: 8] == "\\"
+                      || (front + 2 <= 256 && path[8*front +: 16] == "u_"
+                          && (front + 2 == 256 || path[8*(front+2) +: 8] == "." || path[8*(front+2) +: 8] == "\\"
+                              || path[8*(front+2) +: 8] == 8'd0)));
               for (k = 0; k < high - low; k = k + 1) begin
                 if (path[8*(at+k) +: 8] != names[8*(low+k) +: 8]) begin
                   same = 1'b0;
