@@ -54,7 +54,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts need 45 nm between them, which the default via arrays don't keep
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The via stacks from M5 to M8 land on M6 and M7 across the whole 1.6 um of the M8 strap, over M6's largest vertical
+# width of 0.64 um (rule M6.W.2 at the first sign-off): four rows of cuts keep the stack inside it.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M7 M8}
 # V8 arrays at the default pitch break the layout's wire rules
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -74,6 +74,7 @@ set port_reach 60.0
 set port_window 12.0
 set ports_moved 0
 set gates_moved 0
+set receiving {}
 for {set round 0} {$round < 2} {incr round} {
     set mean_arrival [mean [dict values [clock_arrivals [clock_sinks] max]]]
     set branches [clock_net_branches clk]
@@ -115,6 +116,7 @@ for {set round 0} {$round < 2} {incr round} {
         if {$best eq "" || [lindex $best 0] eq $own_net} continue
         $clock_pin disconnect
         $clock_pin connect [lindex $best 0]
+        dict set receiving [[lindex $best 0] getName] 1
         incr ports_moved
     }
 
@@ -153,6 +155,22 @@ for {set round 0} {$round < 2} {incr round} {
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
+
+# A leaf that took more registers drives them from the next larger buffer, which keeps their clock slew where the
+# tree left it: at the first release three moved registers came to 60.6 ps at the typical corner, over 60.
+set drivers_sized 0
+global_route -start_incremental
+foreach name [dict keys $receiving] {
+    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] eq "BUFx12f_ASAP7_75t_SL"} {
+        $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+        incr drivers_sized
+    }
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts $report "leaf drivers sized up for moved registers: $drivers_sized"
 puts $report "port registers moved to another leaf: $ports_moved, clock gates of port registers moved: $gates_moved"
 
 repair_design
