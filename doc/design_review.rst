@@ -24,22 +24,22 @@ Plan review
      - Under the power virus the residual buffers, store, transpose buffers and snapshot are accessed on 0 to 37% of cycles, so the requirements' "every macro every cycle" cannot be forced.
      - high
      - A memory exercise bit makes each SRAM wrapper read its last address on every idle cycle.
-     - bench run ``test=workload`` and the power run's per-instance activity of the macros' chip enables
+     - bench run ``test=workload``, and the sign-off power run of ``runs/007``, whose activity over the steady window has the chip enable of all 12 macros high on every cycle
    * - R3
      - The size table left out the token buffers, the quantizer paths, the transform multipliers and the SRAM wrappers, about 26,000 cells.
      - high
      - The size table was estimated again at about 76,500 cells at six lanes, and the lane count follows the first synthesis. That synthesis counted 192,250 cells at six lanes, so ``LANES`` is 4 (the lane bound becomes 4,096 cycles, 8K30), and the quantizers and transform pipes were rebuilt for that rate.
-     - runs 001 and 003 in ``runs/README.rst``
+     - runs 001, 003 and 006 in ``runs/README.rst``: 138,680 cells at the frozen RTL, inside the size check of 1.5 times the planned 100,000
    * - R4
      - With straps only on M8 and M9, each M1/M2 rail pair carries 1.55 uA/um over 50 um between feeds and drops 13.5 mV, over the 11.2 mV allowed at clock cells.
      - high
-     - A uniform M5 strap grid at about 10 um per rail ties the cell rails, with M8 and M9 strengthened at hot spots, and an IR analysis on the first floorplan.
-     - the early IR run on the floorplan and every later grid change, with both rails' maps
+     - A uniform M5 strap grid ties the cell rails, with M8 and M9 strengthened at hot spots, and an IR analysis on the first floorplan. The first routed design showed that 10.8 um per rail left large clock buffers beside macro edges at 11.4 mV, so the straps stand every 5.4 um for each rail.
+     - the early IR run on the floorplan (``runs/002``), the sign-off IR runs of ``runs/004`` and ``runs/007`` with both rails' maps in ``doc/ir``, and the clock-cell drop check
    * - R5
      - About 8.3 mA per bump at power-virus power, 1.8 times the closest measured case, so about 1.9% of drop at the worst point against 2.4% and over the 1.6% clock-cell limit in the worse areas. Read as alternating rails on one 50 um grid, each rail would have half the bumps and about 3.8%.
      - high
      - The 50 um pitch is read as each supply's bump pitch, in two rows with columns aligned. Clock buffers and gates stay within about 15 um of a bump row, the trunk runs along the upper row, and current enters over the full 14 um pad.
-     - the IR runs with sources at the bump map, and the clock-cell drop script
+     - the sign-off IR runs with sources at the bump map (``runs/004``, ``runs/007``), the clock-cell drop check, and the clock tree report (797 of 798 clock gates within 15 um of a bump row)
    * - R6
      - Below six lanes the plane split idles lanes: at four lanes the luma group needs 4,096 cycles a superblock against 3,072 from the lane-cycle count.
      - medium
@@ -64,7 +64,7 @@ Plan review
      - Macro hold of 63 ps with derate and uncertainty against about 45 ps from a flop through a multiplexer at the fast corner, on about 2,900 macro input pins, would need thousands of hold buffers.
      - medium
      - Macro clock pins are tapped about 60 ps ahead of their registers.
-     - the first clock-tree run's fast-corner hold report and hold-buffer count
+     - ``runs/004``: hold met at both corners after the tree with no hold buffer on any macro input, macro clock pins 50 to 81 ps ahead of the registers' mean at the slow corner; the sign-off hold check of ``runs/007``
    * - P1
      - A 64x64 block coded at 16x16 with coefficients only in the leftmost bottom transform block: its decision (tag, size, skip, rate, distortion) does not say which bottom columns are nonzero, so integration cannot form the next row's header flags.
      - high

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner (setup) and the fast corner (hold), in ns; cells are those of the synthesized netlist. A dash is a figure that the run did not reach.
+One row for each run that decided something. ``signoff.csv`` holds the figures of the last whole sign-off run (``runs/007``), written by the sign-off command. Slack is at the slow corner (setup) and the fast corner (hold), in ns; cells are those of the synthesized netlist. A dash is a figure that the run did not reach.
 
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================
 no.  date        RTL                                     stage reached        WNS       TNS       hold WNS   overflow  DRC    cells     record
@@ -12,4 +12,5 @@ no.  date        RTL                                     stage reached        WN
 004  2026-12-20  half-rate pipes, as 003                  detailed route       -0.1436   -57.8     +0.0011    0         0      124,282   ``004-first-clock-tree-and-route.rst``
 005  2026-12-20  quantizer and engine stages split       detailed placement   -0.0022   -0.0022   -          -         -      138,680   ``005-placed-timing-closure.rst``
 006  2026-12-20  frozen RTL (a9cc626)                    floorplan            -         -         -          -         -      138,680   ``006-rtl-freeze.rst``
+007  2026-12-20  frozen RTL (a9cc626)                    whole sign-off       +0.0086   0         +0.0008    0         1,219  138,680   ``007-first-signoff.rst``
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================

@@ -77,7 +77,8 @@ scheme = "qualified"
 from = ["u_regs.ack_error_q", "u_regs.read_hold_q"]
 reason = "the core side sets the access result before it raises the acknowledge and keeps it until the request falls; the APB side reads it on the synchronized acknowledge"
 
-# supply feed points on the M9 straps under each bump's landing, as flow/bumps.py finds them on the floorplan
+# Power-virus activity from the workload run's steady window. Supply feed points on the M9 straps under each
+# bump's landing, as flow/bumps.py finds them on the floorplan of the frozen RTL (runs/006).
 [power]
 workload = "test=workload"
 from_ns = "steady_start_ns"
