@@ -48,7 +48,7 @@ Per unit on the last row, worst setup slack::
 
 The same RTL with the final flow settings (denser M5 straps) placed at -96 ps on a single end point in decision
 control (a rebuffered fan-out of the block state to one decision bit) and reached +20.9 ps after the clock tree, so
-placement slack moves by some tens of picoseconds from one placement to the next.
+placement slack moves by some tens of picoseconds from one placement to the next. With the grid's M5-to-M8 via stacks limited to four rows (commit "Power grid via stacks inside M6's width limit; ..."), the frozen RTL placed at +6.5 ps with no failing end point.
 
 All twelve bench runs pass on the RTL of each row. Hold, which is repaired after the tree, and the routed figures
 are in ``runs/006``.
