@@ -13,5 +13,5 @@ no.  date        RTL                                     stage reached        WN
 005  2026-12-20  quantizer and engine stages split       detailed placement   -0.0022   -0.0022   -          -         -      138,680   ``005-placed-timing-closure.rst``
 006  2026-12-20  frozen RTL (a9cc626)                    floorplan            -         -         -          -         -      138,680   ``006-rtl-freeze.rst``
 007  2026-12-20  frozen RTL (a9cc626)                    whole sign-off       +0.0086   0         +0.0008    0         1,219  138,680   ``007-first-signoff.rst``
-008  2026-12-20  frozen RTL, grid and clock fixes        whole sign-off       +0.0198   0         +0.0016    0         -      138,680   ``008-second-signoff.rst``
+008  2026-12-20  frozen RTL, grid and clock fixes        whole sign-off       +0.0198   0         +0.0016    0         0      138,680   ``008-second-signoff.rst``
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================
