@@ -28,9 +28,10 @@ Stream use
 Firmware sequence
 -----------------
 
-1. After reset, write the snapshot (64 words, slices 0 to 7 each) and the eight segments.
-2. Start the frame. For each later frame, write the new snapshot and segment values at any time during the previous frame. They apply from the next frame start.
-3. To run the memory test, wait for ``STATUS`` to show the unit idle and no frame open, write ``BIST_START``, and poll ``BIST_RESULT`` until done. The test leaves every memory at zero, so write the snapshot again before the next frame.
+1. After reset, write the snapshot (64 words, slices 0 to 7 each) and the eight segments, then write 1 to ``COMMIT``.
+2. Start the frame. The frame start waits for ``COMMIT`` and clears it once the settings are copied and the tables rebuilt.
+3. For each later frame, wait until ``COMMIT`` reads 0, write the new snapshot and segment values, and write 1 to ``COMMIT``. A write that completes with ``apb_pslverr`` was refused because the bit was still set, and must be repeated once it reads 0. After a core reset, write 1 to ``COMMIT`` again if it reads 0.
+4. To run the memory test, wait for ``STATUS`` to show the unit idle and no frame open, write ``BIST_START``, and poll ``BIST_RESULT`` until done. The test leaves every memory at zero, so write the snapshot again before the next frame.
 
 Views
 -----

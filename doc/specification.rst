@@ -174,10 +174,12 @@ The forward transform is a separable two-dimensional DCT: a row pass over every 
 
 The two passes of an N x N block with residual ``r[row][col]``:
 
-1. row pass: ``R[row] = Clip(Round2(P(r[row] << 2), a_t), -32768, 32767)`` for every row, where ``P(v)`` is the pass result above,
-2. column pass: ``F[.][col] = Clip(Round2(P(R[.][col]), b_t), -32768, 32767)`` for every column,
+1. row pass: ``R[row] = Clip(Round2(P(r[row] << 6), a_t + 4), -32768, 32767)`` for every row, where ``P(v)`` is the pass result above,
+2. column pass: ``F[.][col] = Clip(Round2(P(R[.][col] << 4), b_t + 4), -32768, 32767)`` for every column,
 
-with shifts ``(a_t, b_t)`` of (0, 0), (0, 1), (1, 1), (2, 2) for t = 0 to 3. The coefficient ``F[i][j]`` at row i, column j is then about 8 times the orthonormal DCT coefficient for N up to 16 and 4 times for N = 32, as in the VP9 reference encoder.
+with shifts ``(a_t, b_t)`` of (0, 0), (0, 1), (1, 1), (2, 2) for t = 0 to 3.
+
+Each pass carries four fraction bits through ``dct``: its input is shifted left by 4 more than the pass needs, and its one rounding step at the end removes them. The odd half of ``dct`` passes each product's rounding error into every later odd coefficient through the running difference, and without the fraction bits that error grows along the coefficient index (up to about 12 at k = 25 at 32 points, against a floating-point DCT-II at the same scale). With them the one-dimensional pass stays within 1.6 of the floating-point result at every size and index for inputs within +-1020. The coefficient ``F[i][j]`` at row i, column j is then about 8 times the orthonormal DCT coefficient for N up to 16 and 4 times for N = 32, as in the VP9 reference encoder.
 
 Luma transform blocks of a candidate tile the block in raster order, then the U blocks, then the V blocks, each plane in raster order. This is also the coding order of the candidate's transform blocks.
 
@@ -321,7 +323,11 @@ mode    name                 choice
 Segment settings
 ----------------
 
-Firmware writes the settings of the eight segments into shadow registers. They take effect at the next frame start, once every block of the previous frame has left the unit, together with the rebuild of the cost tables. A frame start is a superblock start beat with first_of_frame, and also the first superblock start beat after a core reset. The unit holds the frame start beat until the unit is idle, copies the shadows to the active settings, rebuilds every table, and then continues. If the APB side is in reset at that moment, the active settings are kept.
+Firmware writes the settings of the eight segments into shadow registers and the probabilities into the snapshot, and then sets the commit bit (``COMMIT`` bit 0). A frame start is a superblock start beat with first_of_frame, and also the first superblock start beat after a core reset. The unit holds the frame start beat until every block of the previous frame has left the unit and the commit bit is set. It then copies the shadows to the active settings, rebuilds every table from the snapshot, clears the commit bit, and continues.
+
+While the commit bit is set, writes to the segment registers and the snapshot complete with ``apb_pslverr`` and have no effect, so the frame start always copies what firmware committed. Once the bit reads 0 again, the copy and the rebuild are complete, and later writes apply from the next frame start. Firmware can therefore tell from the bit, and from the response of each write, on which side of a frame start every write fell.
+
+The commit bit lives in the APB domain. A core reset leaves it as it is, and the first frame start after the core reset takes it. If the core reset came after the copy but before the bit was cleared, that frame start copies the same shadows again, since writes were refused in between. An APB reset clears it together with the shadows, and a frame start that finds it clear waits.
 
 Resets
 ------
@@ -356,7 +362,7 @@ Throughput
 
 At ``LANES`` = 6, lanes 0 and 1 walk candidate A's luma, lanes 2 and 3 candidate B's luma, lane 4 candidate A's chroma and lane 5 candidate B's chroma. At ``LANES`` = 4 there is one lane for each of the four groups. Each lane walks one position per cycle and switches transform blocks without an idle cycle. A superblock has 4,096 luma and 2,048 chroma positions for each candidate, so the lane bound is ``max(8192 / luma_lanes, 4096 / chroma_lanes)`` cycles per superblock: 2,048 at six lanes (8K60 at 1.0 GHz) and 4,096 at four (8K30). Five lanes would not balance the candidate groups and are not offered.
 
-The design is built with ``LANES`` = 4. The first synthesis at six lanes counted about 192,000 cells, far above the 50,000 estimated, and four lanes come nearest to that estimate. The unit therefore runs at the four-lane bound of 4,096 cycles a superblock, which is one 8K stream at 30 frames a second at 1.0 GHz. Each transform pipe, quantizer and scan reorder processes a superblock's 6,144 samples for its candidate in at most 3,400 cycles at every block size, so that the lanes remain the bottleneck.
+The design is built with ``LANES`` = 4. The first synthesis at six lanes counted about 192,000 cells, far above the 50,000 estimated, and four lanes come nearest to that estimate. The unit therefore runs at the four-lane bound of 4,096 cycles a superblock. A 7680x4320 frame in whole superblocks is 120 x 68 = 8,160 superblocks, or 33,423,360 cycles at the lane bound, and each frame start adds the drain of the previous frame and the table rebuild (about 11,000 cycles), so one such stream runs at 29.91 frames a second at 1.0 GHz, 0.3% short of 30. Each transform pipe, quantizer and scan reorder processes a superblock's 6,144 samples for its candidate in at most 3,400 cycles at every block size, so that the lanes remain the bottleneck.
 
 The power-virus workload sets the memory exercise bit and keeps every lane busy with full-scale random residuals at the smallest quantizer steps (4), for at least six superblocks. The steady cycles per superblock, measured over the superblocks after the first, must lie within 0.4% of the lane bound.
 
