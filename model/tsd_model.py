@@ -26,6 +26,7 @@ def clip(value, low, high):
 
 ROW_SHIFT = [0, 0, 1, 2]
 COLUMN_SHIFT = [0, 1, 1, 2]
+FRACTION_BITS = 4
 
 
 # probe(length, stage, values) sees every intermediate vector of the recursion
@@ -82,8 +83,10 @@ def transform_pass(vector, shift, probe=None):
 # residual[row][col] in, coefficients[row][col] out
 def transform_block(residual, t):
     size = 4 << t
-    rows = [transform_pass([sample << 2 for sample in residual[row]], ROW_SHIFT[t]) for row in range(size)]
-    columns = [transform_pass([rows[row][col] for row in range(size)], COLUMN_SHIFT[t]) for col in range(size)]
+    rows = [transform_pass([sample << 2 + FRACTION_BITS for sample in residual[row]], ROW_SHIFT[t] + FRACTION_BITS)
+            for row in range(size)]
+    columns = [transform_pass([rows[row][col] << FRACTION_BITS for row in range(size)], COLUMN_SHIFT[t] + FRACTION_BITS)
+               for col in range(size)]
     return [[columns[col][row] for col in range(size)] for row in range(size)]
 
 
@@ -1019,10 +1022,11 @@ def dct_magnitudes():
     report = {}
     for t in range(4):
         size = 4 << t
-        row = _pass_magnitudes(size, 255 << 2, ROW_SHIFT[t])
-        row_output = min(row[(size, "rounded")], 32768)
-        column = _pass_magnitudes(size, row_output, COLUMN_SHIFT[t])
-        report[t] = {"row": row, "column": column, "row input": 255 << 2, "column input": row_output}
+        row_input = 255 << 2 + FRACTION_BITS
+        row = _pass_magnitudes(size, row_input, ROW_SHIFT[t] + FRACTION_BITS)
+        column_input = min(row[(size, "rounded")], 32768) << FRACTION_BITS
+        column = _pass_magnitudes(size, column_input, COLUMN_SHIFT[t] + FRACTION_BITS)
+        report[t] = {"row": row, "column": column, "row input": row_input, "column input": column_input}
     return report
 
 
