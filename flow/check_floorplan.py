@@ -139,6 +139,8 @@ def main():
 
     # settings of the flow
     utilization = float(setting(args.floorplan, r"^set utilization (\S+)"))
+    # once the outline is frozen it is held, and the starting utilization is only reported
+    frozen = [float(v) for v in setting(args.floorplan, r"^set core_size \{([^}]*)\}").split()]
     aspect = float(setting(args.floorplan, r"^set aspect (\S+)"))
     halo = float(setting(args.floorplan, r"^set halo (\S+)"))
     pins_per_um = float(setting(args.floorplan, r"^set channel_pins_per_um (\S+)"))
@@ -179,7 +181,11 @@ def main():
         taps = sum(masters[m]["size"][0] * masters[m]["size"][1]
                    for m, *_ in start["components"].values() if m.startswith("TAPCELL"))
         start_utilization = (used - taps) / core_area
-        if abs(start_utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
+        if frozen:
+            if abs(width - frozen[0]) > 0.01 or abs(height - frozen[1]) > 0.01:
+                failures.append(f"core is {width:.3f} x {height:.3f} um, not the frozen {frozen[0]:.3f} x "
+                                f"{frozen[1]:.3f} um")
+        elif abs(start_utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
             failures.append(f"starting utilization {100 * start_utilization:.1f}%, not {100 * UTILIZATION:.0f}% "
                             f"within {100 * UTILIZATION_TOLERANCE:.0f} points")
         placed_area = sum(masters[m]["size"][0] * masters[m]["size"][1]

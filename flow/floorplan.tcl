@@ -1,7 +1,8 @@
 source flow/setup.tcl
 
-# outline: {width height} of the core in um, fixed at RTL freeze; while empty it is sized from the netlist
-set core_size {}
+# outline: {width height} of the core in um, fixed at RTL freeze (53% of the frozen netlist); while empty it is
+# sized from the netlist
+set core_size {590.490 147.690}
 set utilization 0.53
 set aspect 4.0
 set core_margin 2.16
