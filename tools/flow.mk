@@ -64,10 +64,10 @@ $(FLOW_DIR)/ir_VDD.png $(FLOW_DIR)/ir_VSS.png &: $(FLOW_DIR)/ir_early.rpt flow/i
 # Equivalence of the stitched netlist with the RTL, with scan shift off and without the scan outputs. Where the RTL
 # leaves values open (reads past an end, x), any value of the netlist passes there. The checker refuses paths through
 # links and inputs in its own folder, so it runs in the real folder with its inputs below.
-EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
+EQ_DIR = $(realpath $(FLOW_DIR))/equivalence
 
-$(FLOW_DIR)/eqcheck/report.json: $(FLOW_DIR)/5_scan_stitch.odb $(SYN_DIR)/ref.v
-	rm -rf $(FLOW_DIR)/eqcheck && mkdir -p $(FLOW_DIR)/eqcheck/in
+$(FLOW_DIR)/equivalence/report.json: $(FLOW_DIR)/5_scan_stitch.odb $(SYN_DIR)/ref.v
+	rm -rf $(FLOW_DIR)/equivalence && mkdir -p $(FLOW_DIR)/equivalence/in
 	cp $(SYN_DIR)/ref.v $(SYN_DIR)/ref.v.boxes $(SYN_DIR)/ref.findings $(EQ_DIR)/in
 	python3 flow/drop_ports.py $(FLOW_DIR)/5_scan_stitch.v $(EQ_DIR)/in/net.v scan_out
 	cp -r $(SYN_DIR)/stages $(EQ_DIR)/in/stages
