@@ -19,7 +19,7 @@ include tools/sim.mk
 include tools/targets.mk
 
 .PHONY: synth floorplan pdn place cts route eco gds views check-floorplan check-floorplan-bad check-targets check-targets-bad ir-early \
-	ir-maps picture readme-picture place-ci eqcheck FORCE
+	ir-maps picture readme-picture place-ci equivalence FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYN_DIR)/hubli_tsd.v $(SYN_DIR)/cells_by_unit.txt
@@ -34,10 +34,10 @@ views: $(addprefix $(FLOW_DIR)/views/,hubli_tsd.gds hubli_tsd.v hubli_tsd.lef hu
 	hubli_tsd.spef hubli_tsd.sdc)
 ir-early: $(FLOW_DIR)/ir_early.rpt $(FLOW_DIR)/ir_VDD.png $(FLOW_DIR)/ir_VSS.png
 picture: $(FLOW_DIR)/placed.png $(if $(wildcard $(FLOW_DIR)/final.def),$(FLOW_DIR)/routed.png)
-eqcheck: $(FLOW_DIR)/eqcheck/report.json
+equivalence: $(FLOW_DIR)/equivalence/report.json
 
 # the flow of every landing: synthesis to placement, its checks, and equivalence of its netlist with the RTL
-place-ci: $(FLOW_DIR)/ci_checks.rpt check-floorplan eqcheck
+place-ci: $(FLOW_DIR)/ci_checks.rpt check-floorplan equivalence
 
 CHECK_FLOORPLAN = python3 flow/check_floorplan.py --floorplan flow/floorplan.tcl --place flow/place_global.tcl \
 	--limits signoff/hubli_tsd.limits.toml
