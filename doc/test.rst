@@ -1,5 +1,5 @@
-Netlist checks
-==============
+Checks beside the bench
+======================
 
 Besides the self-checking bench of the RTL, two short simulations check what synthesis and layout add to
 ``hubli_tsd``. The scan shift check runs every chain of a stitched netlist, and the reset check shows that no control
@@ -98,3 +98,24 @@ case                planted fault                                           repo
                     reset synchronizers and a one-beat buffer whose valid   which follows it
                     flop has no reset
 ==================  ======================================================  ====================================
+
+Mutants
+-------
+
+The sign-off mutant runs of ``runs/007`` and ``runs/008`` leave one control survivor: ``in_valid`` taken as 0 in the
+expression of ``control_take`` in pipe B's quantizer (``u_quant_b``). With the mutant, the quantizer never loads the
+kind and payload registers of a control item, and it never sets ``control_busy_q``.
+
+No port can show it. The intake passes pipe B only inter block headers and superblock ends, and a superblock end is
+not a control item, so every control item that reaches ``u_quant_b`` is a block start followed by that block's
+coefficient beats. The previous control item has therefore always left the output register when the next one
+arrives, and ``control_busy_q`` never holds one back. The kind and payload registers that the mutant leaves unloaded
+feed only the stream of candidate B results in decision control, which reads neither field. Only the stream-order
+assertions of decision control look at them, and the mutant runs leave assertions out.
+
+To reach it from the ports, the mutant was patched into a scratch copy of the RTL (before the quantizer's stages
+were split) and all twelve bench runs were repeated, among them back-to-back 8x8 blocks at the highest block rate
+(``test=small``), stalls on the decision port (``test=backpressure``), resets in mid-traffic (``test=reset_core``) and the
+power-virus workload. The port traces of every run were identical cycle by cycle to those of the unmutated design.
+The control logic around ``control_take`` has not changed since. The survivor stays listed as an open item, and
+neither the design nor the draw is changed to remove it.
