@@ -1,5 +1,5 @@
 Checks beside the bench
-======================
+=======================
 
 Besides the self-checking bench of the RTL, two short simulations check what synthesis and layout add to
 ``hubli_tsd``. The scan shift check runs every chain of a stitched netlist, and the reset check shows that no control
