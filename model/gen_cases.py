@@ -14,8 +14,10 @@ OP_WRITE = 1
 OP_READ = 2
 OP_POLL = 3
 OP_MARKER = 4
+OP_POLL_CLEAR = 5
+OP_WRITE_RETRY = 6
+OP_WRITE_REFUSED = 7
 
-STATUS = 0x008
 STATUS_IDLE = 0x1
 
 
@@ -50,6 +52,8 @@ class Frame:
     memory_test: bool = False
     # the bench resets the core and resumes at the marker before this superblock
     core_reset: int = None
+    # the next frame's settings, written while this frame's start is held, each write repeated until accepted
+    next_settings: Settings = None
 
 
 @dataclass
@@ -112,6 +116,8 @@ def _plane(rng, width, height, style):
     if kind == "noise":
         amplitude = int(argument)
         return [[rng.randint(-amplitude, amplitude) for _ in range(width)] for _ in range(height)]
+    if kind == "hramp":
+        return [[col * 510 // (width - 1) - 255 for col in range(width)] for _ in range(height)]
     if kind == "flat":
         level = rng.choice([-1, 1]) * rng.randint(20, 120)
         return [[model.clip(level + rng.randint(-2, 2), -255, 255) for _ in range(width)] for _ in range(height)]
@@ -179,16 +185,40 @@ class Builder:
         self.expect = []
         self.tag = 0
         self.superblocks = 0
+        # accesses that take effect only after the held frame start, applied once its beat has been pushed
+        self.deferred = None
 
-    def write(self, address, data):
-        self.apb.append(OP_WRITE << 44 | address << 32 | data)
-        self.unit.apb_write(address, data)
+    def write(self, address, data, op=OP_WRITE):
+        self.apb.append(op << 44 | address << 32 | data)
+        if self.deferred is not None:
+            self.deferred.append((address, data, None))
+        elif not self.unit.apb_write(address, data):
+            raise RuntimeError(f"write of {data:08x} to {address:03x} refused by the model")
+
+    def refused_write(self, address, data):
+        self.apb.append(OP_WRITE_REFUSED << 44 | address << 32 | data)
+        if self.unit.apb_write(address, data):
+            raise RuntimeError(f"write of {data:08x} to {address:03x} accepted by the model")
 
     def read(self, address):
-        self.apb.append(OP_READ << 44 | address << 32 | self.unit.apb_read(address))
+        if self.deferred is not None:
+            self.deferred.append((address, None, len(self.apb)))
+            self.apb.append(OP_READ << 44 | address << 32)
+        else:
+            self.apb.append(OP_READ << 44 | address << 32 | self.unit.apb_read(address))
 
-    def poll(self, address, mask):
-        self.apb.append(OP_POLL << 44 | address << 32 | mask)
+    def poll(self, address, mask, op=OP_POLL):
+        self.apb.append(op << 44 | address << 32 | mask)
+
+    def apply_deferred(self):
+        if self.unit.registers.commit:
+            raise RuntimeError("the frame start did not clear the commit bit")
+        for address, data, index in self.deferred:
+            if index is not None:
+                self.apb[index] |= self.unit.apb_read(address)
+            elif not self.unit.apb_write(address, data):
+                raise RuntimeError(f"write of {data:08x} to {address:03x} refused by the model after the frame start")
+        self.deferred = None
 
     def marker(self):
         self.events.append(len(self.stream))
@@ -197,21 +227,35 @@ class Builder:
     def beat(self, header, data):
         self.stream.append(header << 128 | data)
         self.expect.extend(self.unit.push(header, data))
+        if self.deferred is not None:
+            self.apply_deferred()
 
-    def write_settings(self, settings, previous=None):
+    def write_settings(self, settings, previous=None, op=OP_WRITE):
         if previous is None or settings.ctrl != previous.ctrl:
-            self.write(0x004, settings.ctrl)
+            self.write(model.CTRL, settings.ctrl)
         for index, segment in enumerate(settings.segments):
             for register, word in enumerate(segment.register_words()):
-                self.write(0x100 + 16 * index + 4 * register, word)
+                self.write(model.SEG_STEP + 16 * index + 4 * register, word, op)
         for word in range(28):
             if previous is not None and settings.snapshot[word] == previous.snapshot[word]:
                 continue
             for part in range(8):
-                self.write(0x800 + 32 * word + 4 * part, (settings.snapshot[word] >> 32 * part) & 0xFFFFFFFF)
-        self.read(0x100)
-        self.read(0x178)
-        self.read(0x800 + 32 * 27)
+                self.write(model.SNAPSHOT + 32 * word + 4 * part, (settings.snapshot[word] >> 32 * part) & 0xFFFFFFFF, op)
+        self.read(model.SEG_STEP)
+        self.read(model.SEG_STEP + 0x78)
+        self.read(model.SNAPSHOT + 32 * 27)
+        self.write(model.COMMIT, 1)
+
+    # The bench holds this frame's start beat while the group runs, so the first writes are refused until the
+    # start has taken the committed settings.
+    def write_ahead(self, settings, previous):
+        self.marker()
+        self.read(model.COMMIT)
+        last_slice = model.SNAPSHOT + 32 * 27 + 28
+        self.refused_write(last_slice, ~self.unit.apb_read(last_slice) & 0xFFFFFFFF)
+        self.read(last_slice)
+        self.deferred = []
+        self.write_settings(settings, previous, OP_WRITE_RETRY)
 
     def run_superblock(self, blocks, start, last_of_frame):
         self.beat(1, start.encode())
@@ -234,22 +278,35 @@ class Builder:
 
     def run(self):
         case = self.case
-        self.read(0x000)
+        self.read(model.ID)
         self.write_settings(case.settings)
         current = case.settings
+        committed = True
         for frame in case.frames:
-            if frame.settings is not None:
+            # every later frame start waits for firmware to commit, with or without new settings
+            if not committed:
                 self.marker()
                 if frame.memory_test:
-                    self.unit.apb_write(0x00C, 1)
-                self.write_settings(frame.settings, None if frame.memory_test else current)
-                current = frame.settings
+                    self.unit.apb_write(model.BIST_START, 1)
+                self.poll(model.COMMIT, 1, OP_POLL_CLEAR)
+                if frame.settings is not None:
+                    self.write_settings(frame.settings, None if frame.memory_test else current)
+                    current = frame.settings
+                else:
+                    self.write(model.COMMIT, 1)
+            committed = False
+            if frame.next_settings is not None:
+                self.write_ahead(frame.next_settings, current)
+                current = frame.next_settings
+                committed = True
             bottom = [None] * frame.width
             for row in range(frame.height):
                 for col in range(frame.width):
                     if row * frame.width + col == frame.core_reset:
                         self.marker()
                         self.unit.core_reset()
+                        self.read(model.COMMIT)
+                        self.write(model.COMMIT, 1)
                     start = model.SuperblockStart(int(row == 0 and col == 0), int(col == 0), int(row == 0))
                     if row > 0:
                         start.above_nz, start.above_skip, start.above_tx = bottom[col]
@@ -258,8 +315,8 @@ class Builder:
                     self.run_superblock(blocks, start, last)
                     bottom[col] = self.bottom_edge()
         self.marker()
-        self.poll(STATUS, STATUS_IDLE)
-        self.read(STATUS)
+        self.poll(model.STATUS, STATUS_IDLE)
+        self.read(model.STATUS)
 
     # what integration keeps for the superblock below
     def bottom_edge(self):
@@ -498,8 +555,51 @@ def core_reset():
     return Case("core_reset", 902, settings, [Frame(3, 1, row, core_reset=2), Frame(2, 1, following)])
 
 
+# Frame two's settings are written while frame one's start is held, so the first of them are refused. Frame one's
+# last block is 64x64 and frame two's start follows it at once, which gives the cost of a frame start.
+def straddle():
+    rng = random.Random(1001)
+    first = Settings([model.Segment.from_steps(20, 24, 600, 3, 0)] * 4
+                     + [model.Segment.from_steps(48, 56, 1500, 2, 0)] * 4, random_snapshot(rng))
+    replacement = random_snapshot(rng)
+    snapshot = list(first.snapshot)
+    for word in (0, 10, 27):
+        snapshot[word] = replacement[word]
+    second = Settings([model.Segment.from_steps(36, 44, 400, 3, 0)] * 4
+                      + [model.Segment.from_steps(8, 12, 2500, 2, 0)] * 4, snapshot)
+    frame_one = [styled(rng, superblock("SNNNN"), [0, 4], intra_share=0.0),
+                 superblock("N", segment=0, style="noise:255")]
+    frame_two = [superblock("N", segment=0, style="noise:255"),
+                 styled(rng, superblock("SNNNN"), [0, 4], intra_share=0.0)]
+    return Case("straddle", 1002, first, [Frame(2, 1, frame_one, next_settings=second), Frame(2, 1, frame_two)],
+                check=require_both_settings)
+
+
+def require_both_settings(trace):
+    steps = [entry.segment.dc_step for entry in trace]
+    if steps[:5] == steps[5:] or {steps[4], steps[5]} != {20, 36}:
+        raise RuntimeError(f"frames did not use their own settings: dc steps {steps}")
+
+
+# A horizontal ramp at step 16 in every 32x32 block. Without the fraction bits in the transform, the end of block of
+# each luma block of candidate A was 528 instead of 472, because the odd coefficients' rounding errors quantize to
+# nonzero tokens.
+def ramp():
+    rng = random.Random(1101)
+    segment = model.Segment.from_steps(16, 16, 800, 3, 0)
+    settings = Settings([segment] * 8, random_snapshot(rng))
+    return Case("ramp", 1102, settings, [Frame(1, 1, [superblock("SNNNN", max_tx=3, style="hramp")])],
+                check=require_ramp_end_of_block)
+
+
+def require_ramp_end_of_block(trace):
+    ends = [block.eob for entry in trace for block in entry.candidate_a.plane_blocks(0)]
+    if ends != [472] * 4:
+        raise RuntimeError(f"luma end of block of the ramp {ends}, expected 472")
+
+
 CASES = {case.__name__: case for case in (workload, mixed, small, sizes, segments, frames, full_scale, memory_test,
-                                          core_reset)}
+                                          core_reset, straddle, ramp)}
 
 
 # files

@@ -26,6 +26,7 @@ def load(unit, snapshot, segment):
     for index in range(8):
         for register, value in enumerate(segment.register_words()):
             unit.apb_write(0x100 + 16 * index + 4 * register, value)
+    unit.apb_write(model.COMMIT, 1)
 
 
 # hubli-tsd specification, Token costs, Cost unit
@@ -581,15 +582,50 @@ def test_shadows_apply_at_the_next_frame_start():
     assert unit.tables[0] == model.table_words(uniform_snapshot(p1=200), 0)
 
 
-def test_frame_start_with_apb_in_reset_keeps_settings():
+def test_commit_bit_refuses_settings_until_the_frame_start():
+    unit = model.Unit()
+    load(unit, uniform_snapshot(), model.Segment.from_steps(16, 16, 400))
+    assert unit.apb_read(model.COMMIT) == 1
+    assert unit.apb_write(0x100, 40 | 40 << 16) is False
+    assert unit.apb_write(0x800 + 28, 5) is False
+    assert unit.apb_write(0x10C, 5) is True
+    assert unit.apb_read(0x100) == 16 | 16 << 16
+    assert unit.snapshot == uniform_snapshot()
+    assert run_block(unit, 1, 0).segment.dc_step == 16
+    assert unit.apb_read(model.COMMIT) == 0
+    assert unit.apb_write(0x100, 40 | 40 << 16) is True
+    assert run_block(unit, 0, 1).segment.dc_step == 16
+
+
+def test_frame_start_waits_for_the_commit_bit():
     unit = model.Unit()
     load(unit, uniform_snapshot(), model.Segment.from_steps(16, 16, 400))
     run_block(unit, 1, 0)
+    unit.apb_write(model.COMMIT, 0)
+    unit.push(1, model.SuperblockStart(1, 1, 1).encode())
+    assert unit.held_start is not None
+    with pytest.raises(ValueError):
+        unit.push(1, model.BlockHeader(bsize=0).encode())
+    unit.apb_write(model.COMMIT, 1, strobe=0b1110)
+    assert unit.held_start is not None
+    unit.apb_write(model.COMMIT, 1)
+    assert unit.held_start is None
+    assert unit.apb_read(model.COMMIT) == 0
+    assert unit.frame_open == 1
+
+
+def test_apb_reset_clears_the_commit_bit_and_holds_the_frame_start():
+    unit = model.Unit()
+    load(unit, uniform_snapshot(), model.Segment.from_steps(16, 16, 400))
+    run_block(unit, 1, 0)
+    unit.apb_write(model.COMMIT, 1)
     unit.set_apb_reset(True)
-    assert unit.apb_read(0x100) == 0
-    assert run_block(unit, 1, 1).segment.dc_step == 16
     unit.set_apb_reset(False)
-    assert run_block(unit, 1, 2).segment.dc_step == 0
+    assert unit.apb_read(model.COMMIT) == 0
+    assert unit.apb_read(0x100) == 0
+    unit.push(1, model.SuperblockStart(1, 1, 1).encode())
+    assert unit.held_start is not None
+    assert unit.active[0].dc_step == 16
 
 
 def test_first_superblock_after_core_reset_is_a_frame_start():
@@ -598,7 +634,17 @@ def test_first_superblock_after_core_reset_is_a_frame_start():
     assert run_block(unit, 0, 0).segment.dc_step == 16
     unit.core_reset()
     assert unit.active[0].dc_step == 0
+    assert unit.apb_read(model.COMMIT) == 0
+    unit.apb_write(model.COMMIT, 1)
     assert run_block(unit, 0, 1).segment.dc_step == 16
+
+
+def test_core_reset_keeps_the_commit_bit():
+    unit = model.Unit()
+    load(unit, uniform_snapshot(), model.Segment.from_steps(16, 16, 400))
+    unit.core_reset()
+    assert unit.apb_read(model.COMMIT) == 1
+    assert run_block(unit, 0, 0).segment.dc_step == 16
 
 
 def test_register_map():
@@ -613,6 +659,12 @@ def test_register_map():
     unit.apb_write(0x10C, 5)
     assert unit.apb_read(0x10C) == 0
     assert unit.apb_read(0x020) == 0
+    unit.apb_write(model.COMMIT, 0xFFFFFFFE)
+    assert unit.apb_read(model.COMMIT) == 0
+    unit.apb_write(model.COMMIT, 0xFFFFFFFF)
+    assert unit.apb_read(model.COMMIT) == 1
+    unit.apb_write(model.COMMIT, 0)
+    assert unit.apb_read(model.COMMIT) == 1
 
 
 def test_snapshot_staging():

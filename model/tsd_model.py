@@ -11,6 +11,15 @@ FIELD_LIMIT = (1 << 22) - 1
 
 ID_VALUE = 0x74530001
 
+ID = 0x000
+CTRL = 0x004
+STATUS = 0x008
+BIST_START = 0x00C
+BIST_RESULT = 0x010
+COMMIT = 0x014
+SEG_STEP = 0x100
+SNAPSHOT = 0x800
+
 
 def round2(value, shift):
     if shift == 0:
@@ -817,6 +826,7 @@ class Registers:
 
     def reset(self):
         self.ctrl = 0
+        self.commit = 0
         self.segment_words = [[0, 0, 0] for _ in range(8)]
         self.staging = [0] * 8
 
@@ -826,13 +836,16 @@ class Registers:
     def write_segment(self, address, data, strobe):
         segment, register = (address - 0x100) >> 4, (address >> 2) & 3
         if segment > 7 or register == 3:
-            return
+            return True
+        if self.commit:
+            return False
         mask = _strobe_mask(strobe)
         old = self.segment_words[segment][register]
         value = (old & ~mask) | (data & mask)
         if register == 2:
             value &= 0xFFFFF
         self.segment_words[segment][register] = value
+        return True
 
     def read_segment(self, address):
         segment, register = (address - 0x100) >> 4, (address >> 2) & 3
@@ -863,14 +876,15 @@ class Unit:
         # macro contents are undefined after power-up and zero after the memory test
         self.snapshot = [0] * 64
         self.bist_done = 0
-        self.apb_in_reset = False
         self.trace = []
         self.core_reset()
 
+    # the commit bit is on the APB side and survives a core reset
     def core_reset(self):
         self.active = [Segment() for _ in range(8)]
         self.tables = None
         self.frame_start_due = True
+        self.held_start = None
         self.frame_open = 0
         self.bist_done = 0
         self.contexts = Contexts()
@@ -879,27 +893,35 @@ class Unit:
         self.residual_count = 0
 
     def set_apb_reset(self, asserted):
-        self.apb_in_reset = asserted
         if asserted:
             self.registers.reset()
 
     # apb
 
+    # False when the write completes with pslverr and has no effect
     def apb_write(self, address, data, strobe=0xF):
         address &= 0xFFC
-        if address == 0x004:
+        if address == CTRL:
             mask = _strobe_mask(strobe) & 1
             self.registers.ctrl = (self.registers.ctrl & ~mask) | (data & mask)
-        elif address == 0x00C:
+        elif address == BIST_START:
             if data & strobe & 1:
                 if self.frame_open:
                     return False
                 self.snapshot = [0] * 64
                 self.bist_done = 1
+        elif address == COMMIT:
+            if data & strobe & 1:
+                self.registers.commit = 1
+                if self.held_start is not None:
+                    start, self.held_start = self.held_start, None
+                    self._superblock_start(start)
         elif 0x100 <= address < 0x180:
-            self.registers.write_segment(address, data, strobe)
-        elif address >= 0x800:
-            word, slice_index = (address - 0x800) >> 5, (address >> 2) & 7
+            return self.registers.write_segment(address, data, strobe)
+        elif address >= SNAPSHOT:
+            if self.registers.commit:
+                return False
+            word, slice_index = (address - SNAPSHOT) >> 5, (address >> 2) & 7
             mask = _strobe_mask(strobe)
             staging = self.registers.staging
             staging[slice_index] = (staging[slice_index] & ~mask) | (data & mask)
@@ -909,24 +931,28 @@ class Unit:
 
     def apb_read(self, address):
         address &= 0xFFC
-        if address == 0x000:
+        if address == ID:
             return ID_VALUE
-        if address == 0x004:
+        if address == CTRL:
             return self.registers.ctrl
-        if address == 0x008:
+        if address == STATUS:
             return 1 | self.frame_open << 1 | self.bist_done << 4
-        if address == 0x010:
+        if address == BIST_RESULT:
             return self.bist_done << 16
+        if address == COMMIT:
+            return self.registers.commit
         if 0x100 <= address < 0x180:
             return self.registers.read_segment(address)
-        if address >= 0x800:
-            word, slice_index = (address - 0x800) >> 5, (address >> 2) & 7
+        if address >= SNAPSHOT:
+            word, slice_index = (address - SNAPSHOT) >> 5, (address >> 2) & 7
             return (self.snapshot[word] >> 32 * slice_index) & 0xFFFFFFFF
         return 0
 
     # stream
 
     def push(self, header, data):
+        if self.held_start is not None:
+            raise ValueError("beat offered while a frame start waits for the commit bit")
         if self.header is not None:
             if header:
                 raise ValueError("header beat inside a residual")
@@ -957,15 +983,19 @@ class Unit:
         return []
 
     def frame_start(self):
-        if not self.apb_in_reset:
-            self.active = self.registers.segments()
+        self.active = self.registers.segments()
         self.tables = build_tables(self.snapshot)
+        self.registers.commit = 0
         self.frame_open = 1
+        self.frame_start_due = False
 
+    # a frame start without the commit bit is held until firmware sets it
     def _superblock_start(self, start):
         if start.first_of_frame or self.frame_start_due:
+            if not self.registers.commit:
+                self.held_start = start
+                return
             self.frame_start()
-            self.frame_start_due = False
         self.contexts.start_superblock(start)
 
     def _inter_block(self):

@@ -26,6 +26,7 @@ module tb_hubli_tsd;
   localparam int RUN_CYCLES = 1500000;
   localparam int APB_WAIT_LIMIT = 2000;
   localparam int POLL_LIMIT = 4000;
+  localparam int RETRY_LIMIT = 4000;
   localparam int ERROR_LIMIT = 40;
 
   localparam logic [11:0] ID = 12'h000;
@@ -33,6 +34,7 @@ module tb_hubli_tsd;
   localparam logic [11:0] STATUS = 12'h008;
   localparam logic [11:0] BIST_START = 12'h00C;
   localparam logic [11:0] BIST_RESULT = 12'h010;
+  localparam logic [11:0] COMMIT = 12'h014;
   localparam logic [11:0] SEG_STEP = 12'h100;
   localparam logic [11:0] SEG_MUL = 12'h104;
   localparam logic [11:0] SEG_RD = 12'h108;
@@ -50,6 +52,9 @@ module tb_hubli_tsd;
   localparam logic [3:0] OP_READ = 4'd2;
   localparam logic [3:0] OP_POLL = 4'd3;
   localparam logic [3:0] OP_MARKER = 4'd4;
+  localparam logic [3:0] OP_POLL_CLEAR = 4'd5;
+  localparam logic [3:0] OP_WRITE_RETRY = 4'd6;
+  localparam logic [3:0] OP_WRITE_REFUSED = 4'd7;
 
   // clocks and resets
   real period_ns;
@@ -144,6 +149,7 @@ module tb_hubli_tsd;
   int program_count;
   int expect_count;
   int op_index;
+  int refused_writes;
 
   // superblocks of the case: start beat position and size of the first block
   int superblock_count;
@@ -533,6 +539,7 @@ module tb_hubli_tsd;
     end
 
     op_index = 0;
+    refused_writes = 0;
     limit = 0;
     hold = FOREVER;
     sent = 0;
@@ -541,6 +548,21 @@ module tb_hubli_tsd;
     expect_index = 0;
     edges_seen = 0;
     decisions_seen = 0;
+  endtask
+
+  // a write refused while the commit bit is set is repeated until the frame start has cleared it
+  task automatic apb_write_retry(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    for (int tries = 0; tries < RETRY_LIMIT; tries++) begin
+      apb_access(1'b1, address, data, 4'hF, rdata, error);
+      if (!error) begin
+        return;
+      end
+      refused_writes++;
+    end
+    fail($sformatf("write of %08h to %03h refused %0d times", data, address, RETRY_LIMIT));
+    finish_run();
   endtask
 
   // operations up to the next marker, whose position becomes the stream limit
@@ -554,6 +576,9 @@ module tb_hubli_tsd;
         OP_WRITE: apb_write(op[43:32], op[31:0]);
         OP_READ: apb_check(op[43:32], op[31:0], $sformatf("(case %s, operation %0d)", case_name, op_index - 1));
         OP_POLL: apb_poll(op[43:32], op[31:0], op[31:0], rdata);
+        OP_POLL_CLEAR: apb_poll(op[43:32], op[31:0], 32'h0, rdata);
+        OP_WRITE_RETRY: apb_write_retry(op[43:32], op[31:0]);
+        OP_WRITE_REFUSED: apb_refused(1'b1, op[43:32], op[31:0], $sformatf("write (case %s, operation %0d)", case_name, op_index - 1));
         OP_MARKER: begin
           limit = op[31:0];
           return;
@@ -760,8 +785,10 @@ module tb_hubli_tsd;
       apb_check(SNAPSHOT + 32 * 27 + 4 * j, written(SNAPSHOT + 32 * 27 + 4 * j), "after core reset");
     end
     run_group();
-    wait_sent(limit);
-    run_group();
+    while (op_index < program_count) begin
+      wait_sent(limit);
+      run_group();
+    end
     finish_case();
     if (watch_first_ready) begin
       fail("res_ready never rose after the core reset");
@@ -959,7 +986,7 @@ module tb_hubli_tsd;
     logic [3:0] strobe;
     logic error;
     logic [11:0] unmapped [8];
-    unmapped = '{12'h014, 12'h018, 12'h0fc, 12'h10c, 12'h17c, 12'h180, 12'h400, 12'h7fc};
+    unmapped = '{12'h018, 12'h020, 12'h0fc, 12'h10c, 12'h17c, 12'h180, 12'h400, 12'h7fc};
     case_name = "registers";
 
     // identity and control
