@@ -27,6 +27,7 @@ module tb_hubli_tsd;
   localparam int APB_WAIT_LIMIT = 2000;
   localparam int POLL_LIMIT = 4000;
   localparam int RETRY_LIMIT = 4000;
+  localparam int START_HOLD_CYCLES = 2000;
   localparam int ERROR_LIMIT = 40;
 
   localparam logic [11:0] ID = 12'h000;
@@ -160,6 +161,7 @@ module tb_hubli_tsd;
 
   // residual stream
   int sent;
+  longint taken_cycle [STREAM_DEPTH];
   int limit;
   int hold;
   int starts_seen;
@@ -259,6 +261,7 @@ module tb_hubli_tsd;
       end
       starts_seen++;
     end
+    taken_cycle[sent] = cycle;
     sent++;
     last_progress = cycle;
   endtask
@@ -588,6 +591,15 @@ module tb_hubli_tsd;
     end
   endtask
 
+  function automatic int next_marker();
+    for (int i = op_index; i < program_count; i++) begin
+      if (program_ops[i][47:44] == OP_MARKER) begin
+        return program_ops[i][31:0];
+      end
+    end
+    return stream_count;
+  endfunction
+
   task automatic wait_sent(input int count);
     while (sent < count) @(negedge clk);
   endtask
@@ -679,6 +691,50 @@ module tb_hubli_tsd;
     play_case("small");
     last = edges_seen - 1;
     $display("FIGURE small_cycles_per_superblock %0d", steady_cycles(0, last) / last);
+    play_case("ramp");
+  endtask
+
+  // Frame one's start waits at the bench while the firmware writes frame two's settings, so the first writes are
+  // refused. Frame two's start then follows frame one's last beat at full rate.
+  task automatic test_straddle();
+    int resume_limit;
+    int second_start;
+    longint committed_cycle;
+
+    load_case("straddle");
+    run_group();
+    resume_limit = next_marker();
+    committed_cycle = FOREVER;
+    fork
+      begin
+        wait_cycles(START_HOLD_CYCLES);
+        limit = resume_limit;
+      end
+      begin
+        run_group();
+        committed_cycle = cycle;
+      end
+    join
+    while (op_index < program_count) begin
+      wait_sent(limit);
+      run_group();
+    end
+    finish_case();
+    $display("%0d writes refused before frame one's start cleared the commit bit", refused_writes);
+    if (refused_writes == 0) begin
+      fail("no write was refused while frame one's start was held");
+    end
+
+    // stall of the stream at frame two's start, from frame one's last beat to the beat after the start
+    second_start = superblock_beat[2];
+    if (!stream[second_start][2]) begin
+      fail($sformatf("case %s: beat %0d is not a frame start", case_name, second_start));
+    end else if (committed_cycle > taken_cycle[second_start - 1]) begin
+      fail("frame two's settings were still being written when frame one ended");
+    end else begin
+      $display("FIGURE frame_start_cycles %0d", taken_cycle[second_start + 1] - taken_cycle[second_start - 1]);
+      $display("FIGURE frame_start_superblock_cycles %0d", steady_cycles(1, 2));
+    end
   endtask
 
   // each superblock after the first costs the cycles between its edge beat and the one before
@@ -804,6 +860,9 @@ module tb_hubli_tsd;
     run_group();
     apb_write(CTRL, 32'h1);
     wait_sent(superblock_beat[1]);
+    apb_check(COMMIT, 32'h0, "after the frame start");
+    apb_write(COMMIT, 32'h1);
+    apb_check(COMMIT, 32'h1, "before APB reset");
 
     // reset between pclk edges, then an access that must wait out the reset
     apb_busy = 1'b1;
@@ -859,6 +918,7 @@ module tb_hubli_tsd;
 
     // registers back at reset values, staging register cleared
     apb_check(CTRL, 32'h0, "after APB reset");
+    apb_check(COMMIT, 32'h0, "after APB reset");
     for (int s = 0; s < 8; s++) begin
       apb_check(SEG_STEP + 16 * s, 32'h0, "after APB reset");
       apb_check(SEG_MUL + 16 * s, 32'h0, "after APB reset");
@@ -1096,6 +1156,23 @@ module tb_hubli_tsd;
       apb_check(SNAPSHOT + 32 * 62 + 4 * j, word_b[j], "staged with byte strobes");
     end
     apb_check(SNAPSHOT + 32 * 28, {8'd28, 8'd0, 16'hc0de}, "after later words");
+
+    // commit bit, which no frame start clears here
+    apb_check(COMMIT, 32'h0, "at reset");
+    apb_write(COMMIT, 32'hffff_fffe);
+    apb_write(COMMIT, 32'h1, 4'he);
+    apb_check(COMMIT, 32'h0, "after writes that set nothing");
+    apb_write(COMMIT, 32'hffff_ffff);
+    apb_check(COMMIT, 32'h1);
+    apb_write(COMMIT, 32'h0);
+    apb_check(COMMIT, 32'h1, "after a write of 0");
+    apb_refused(1'b1, SEG_STEP + 16 * 5, ~image[5][0], "segment write with COMMIT set");
+    apb_refused(1'b1, SEG_RD + 16 * 2, ~image[2][2], "segment write with COMMIT set");
+    apb_refused(1'b1, SNAPSHOT + 32 * 29 + 4, 32'h0, "snapshot write with COMMIT set");
+    apb_refused(1'b1, SNAPSHOT + 32 * 28 + 28, 32'h0, "snapshot write with COMMIT set");
+    apb_check(SEG_STEP + 16 * 5, image[5][0], "after a refused write");
+    apb_check(SEG_RD + 16 * 2, image[2][2], "after a refused write");
+    apb_check(SNAPSHOT + 32 * 28 + 28, {8'd28, 8'd7, 16'hc0de}, "after a refused write");
     apb_check(STATUS, STATUS_IDLE, "at the end");
   endtask
 
@@ -1176,7 +1253,10 @@ module tb_hubli_tsd;
       "small": test_small();
       "sizes": test_sizes();
       "segments": play_case("segments");
-      "frames": play_case("frames");
+      "frames": begin
+        play_case("frames");
+        test_straddle();
+      end
       "backpressure": test_backpressure();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
