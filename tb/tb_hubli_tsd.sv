@@ -725,7 +725,8 @@ module tb_hubli_tsd;
       fail("no write was refused while frame one's start was held");
     end
 
-    // stall of the stream at frame two's start, from frame one's last beat to the beat after the start
+    // Stall of the stream at frame two's start, from frame one's last beat to the beat after the start. Frame
+    // one's edge beat splits it into the drain and the rebuild.
     second_start = superblock_beat[2];
     if (!stream[second_start][2]) begin
       fail($sformatf("case %s: beat %0d is not a frame start", case_name, second_start));
@@ -733,6 +734,8 @@ module tb_hubli_tsd;
       fail("frame two's settings were still being written when frame one ended");
     end else begin
       $display("FIGURE frame_start_cycles %0d", taken_cycle[second_start + 1] - taken_cycle[second_start - 1]);
+      $display("FIGURE frame_start_drain_cycles %0d", edge_cycle[1] - taken_cycle[second_start - 1]);
+      $display("FIGURE frame_start_rebuild_cycles %0d", taken_cycle[second_start + 1] - edge_cycle[1]);
       $display("FIGURE frame_start_superblock_cycles %0d", steady_cycles(1, 2));
     end
   endtask
