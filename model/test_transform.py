@@ -69,6 +69,15 @@ def reference_block(residual, t):
     return [[scale * columns[col][row] for col in range(size)] for row in range(size)]
 
 
+# the same recursion in floating point, with the scaling and shifts of both passes and no rounding
+def recursion_block(residual, t, cosine=vp9_cosine):
+    size = 4 << t
+    rows = [[value / 2 ** model.ROW_SHIFT[t] for value in float_pass([4 * v for v in row], cosine)] for row in residual]
+    columns = [[value / 2 ** model.COLUMN_SHIFT[t] for value in float_pass([rows[row][col] for row in range(size)], cosine)]
+               for col in range(size)]
+    return [[columns[col][row] for col in range(size)] for row in range(size)]
+
+
 def edge_blocks(size):
     blocks = {
         "ramp": [[col * 510 // (size - 1) - 255 for col in range(size)] for _ in range(size)],
@@ -94,11 +103,11 @@ def random_blocks(size, seed):
 
 
 # largest |F - reference| over the blocks, with the block's name and the index (row, col) where it occurs
-def worst_block_error(blocks, t):
+def worst_block_error(blocks, t, reference_of=reference_block):
     worst = (0.0, None, None)
     for name, residual in blocks:
         coefficients = model.transform_block(residual, t)
-        reference = reference_block(residual, t)
+        reference = reference_of(residual, t)
         for row, (got, want) in enumerate(zip(coefficients, reference)):
             for col, (value, exact) in enumerate(zip(got, want)):
                 if abs(value - exact) > worst[0]:
@@ -127,9 +136,29 @@ def test_transform_block_against_the_dct_on_random_blocks(t):
     assert error <= BLOCK_LIMIT, f"{size}x{size}: error {error:.3f} in {name} at {index}"
 
 
-# Where every row is alike, the row pass's rounding error is alike in every row, and the column pass adds it up
-# N / (sqrt(2) * 2^b_t) times in row 0 of F. This fails at N = 16 and 32 (ramp, checkerboard).
 @pytest.mark.parametrize("t", range(4))
+def test_transform_block_against_the_recursion_on_random_blocks(t):
+    size = 4 << t
+    blocks = [(f"random {index}", block) for index, block in enumerate(random_blocks(size, 1400 + t))]
+    error, name, index = worst_block_error(blocks, t, recursion_block)
+    assert error <= BLOCK_LIMIT, f"{size}x{size}: error {error:.3f} in {name} at {index}"
+
+
+@pytest.mark.parametrize("t", range(4))
+def test_transform_block_against_the_recursion_on_edge_blocks(t):
+    size = 4 << t
+    error, name, index = worst_block_error(list(edge_blocks(size).items()), t, recursion_block)
+    assert error <= BLOCK_LIMIT, f"{size}x{size}: error {error:.3f} in {name} at {index}"
+
+
+# A known miss, kept as a failing test. The 14-bit constants differ from the cosines by up to 3e-5, and the running
+# difference of the odd half adds those errors up along k as it does rounding errors, so edge blocks at 16 and 32
+# points differ from an exact DCT-II by up to about 3.2 (the recursion with the same constants in floating point
+# shows the same difference).
+CONSTANT_MISS = pytest.mark.xfail(strict=True, reason="constant rounding accumulated by the running difference")
+
+
+@pytest.mark.parametrize("t", [0, 1, pytest.param(2, marks=CONSTANT_MISS), pytest.param(3, marks=CONSTANT_MISS)])
 def test_transform_block_against_the_dct_on_edge_blocks(t):
     size = 4 << t
     error, name, index = worst_block_error(list(edge_blocks(size).items()), t)
@@ -172,8 +201,9 @@ def main():
         size = 4 << t
         for label, blocks in (("random", [(f"random {i}", b) for i, b in enumerate(random_blocks(size, 1200 + t))]),
                               ("edge", list(edge_blocks(size).items()))):
-            error, name, index = worst_block_error(blocks, t)
-            print(f"{size:2d}x{size:<2d} {label:6s} worst {error:.3f} in {name} at {index}")
+            for reference, reference_of in (("DCT-II", reference_block), ("recursion", recursion_block)):
+                error, name, index = worst_block_error(blocks, t, reference_of)
+                print(f"{size:2d}x{size:<2d} {label:6s} against the {reference:9s} worst {error:.3f} in {name} at {index}")
         for label, cosine in (("VP9 constants", vp9_cosine), ("exact cosines", exact_cosine)):
             error, k = worst_pass_error(pass_vectors(t), cosine)
             print(f"{size:2d} points, pass against the recursion with {label}: worst {error:.3f} at index {k}")

@@ -36,6 +36,7 @@ def clip(value, low, high):
 ROW_SHIFT = [0, 0, 1, 2]
 COLUMN_SHIFT = [0, 1, 1, 2]
 FRACTION_BITS = 4
+ROW_FRACTION_BITS = 2
 
 
 # probe(length, stage, values) sees every intermediate vector of the recursion
@@ -92,10 +93,10 @@ def transform_pass(vector, shift, probe=None):
 # residual[row][col] in, coefficients[row][col] out
 def transform_block(residual, t):
     size = 4 << t
-    rows = [transform_pass([sample << 2 + FRACTION_BITS for sample in residual[row]], ROW_SHIFT[t] + FRACTION_BITS)
-            for row in range(size)]
-    columns = [transform_pass([rows[row][col] << FRACTION_BITS for row in range(size)], COLUMN_SHIFT[t] + FRACTION_BITS)
-               for col in range(size)]
+    rows = [transform_pass([sample << 2 + FRACTION_BITS for sample in residual[row]],
+                           ROW_SHIFT[t] + FRACTION_BITS - ROW_FRACTION_BITS) for row in range(size)]
+    columns = [transform_pass([rows[row][col] << FRACTION_BITS - ROW_FRACTION_BITS for row in range(size)],
+                              COLUMN_SHIFT[t] + FRACTION_BITS) for col in range(size)]
     return [[columns[col][row] for col in range(size)] for row in range(size)]
 
 
@@ -1053,8 +1054,8 @@ def dct_magnitudes():
     for t in range(4):
         size = 4 << t
         row_input = 255 << 2 + FRACTION_BITS
-        row = _pass_magnitudes(size, row_input, ROW_SHIFT[t] + FRACTION_BITS)
-        column_input = min(row[(size, "rounded")], 32768) << FRACTION_BITS
+        row = _pass_magnitudes(size, row_input, ROW_SHIFT[t] + FRACTION_BITS - ROW_FRACTION_BITS)
+        column_input = min(row[(size, "rounded")], 32768) << FRACTION_BITS - ROW_FRACTION_BITS
         column = _pass_magnitudes(size, column_input, COLUMN_SHIFT[t] + FRACTION_BITS)
         report[t] = {"row": row, "column": column, "row input": row_input, "column input": column_input}
     return report
