@@ -28,16 +28,20 @@ module tsd_dct_core #(
 
   localparam bit WIDE = (MAX_T == 3);
 
-  // Each register holds the largest magnitude of its stage for any 9-bit residual, column pass included.
-  // Prefix sums of the back end wrap inside WB, since only their final values must fit.
-  localparam int HW = WIDE ? 16 : 14;
-  localparam int W1 = WIDE ? 17 : 16;
-  localparam int W2 = WIDE ? 18 : 17;
-  localparam int W3 = WIDE ? 19 : 18;
-  localparam int W4 = WIDE ? 20 : 19;
-  localparam int W5 = WIDE ? 20 : 18;
-  localparam int WB = WIDE ? 20 : 18;
-  localparam int DW = WIDE ? 19 : 18;
+  // Each register holds the largest magnitude of its stage for any 9-bit residual, column pass included,
+  // with the pass's four fraction bits. Prefix sums of the back end wrap inside WB, since only their final
+  // values must fit. The fraction bits of a pass input are zero, so the outer butterfly of the wide engine
+  // and level 16 of the narrow one drop them and lift their values as they leave.
+  localparam int FRACTION = 4;
+  localparam int HW = WIDE ? 20 : 14;
+  localparam int W1 = WIDE ? 21 : 20;
+  localparam int W2 = WIDE ? 22 : 21;
+  localparam int W3 = WIDE ? 23 : 22;
+  localparam int W4 = WIDE ? 24 : 23;
+  localparam int W5 = WIDE ? 24 : 22;
+  localparam int WB = WIDE ? 24 : 22;
+  localparam int DW = WIDE ? 22 : 21;
+  localparam int LIFT16 = WIDE ? 0 : FRACTION;
 
   // Each level has a butterfly stage and a rotation stage. The wide engine adds the outer butterfly and
   // rotation in front and the level-32 merge before rounding.
@@ -171,7 +175,7 @@ module tsd_dct_core #(
 
   // Rotations: 16 of the outer level, 8 at level 16, 4 each at levels 8, 4 and 2, and the two DC lanes.
   localparam int ROTATIONS = 38;
-  localparam int PW = 34;
+  localparam int RW = W4;
 
   function automatic int rotation_constant(input int i);
     if (i < 16) return cospi(2 * i + 1);
@@ -181,13 +185,30 @@ module tsd_dct_core #(
     return 11585;
   endfunction
 
+  // A rotation of an input without fraction bits shifts by four less, which lifts its result by four.
+  function automatic int rotation_shift(input int i);
+    if (i < 16) return 13 - FRACTION;
+    if (i < 24) return 13 - LIFT16;
+    if (i < 32) return 13;
+    return 14;
+  endfunction
+
+  function automatic int rotation_width(input int i);
+    if (i < 16) return HW;
+    if (i < 24) return W1;
+    if (i < 28) return W2;
+    if (i < 32) return W3;
+    if (i < 36) return W4;
+    return DW;
+  endfunction
+
   // The range test looks at the upper bits alone, which keeps a comparator off the rounding adder.
   function automatic logic [15:0] round_clip(input logic signed [WB-1:0] v, input logic [1:0] shift);
     logic signed [WB:0] r;
     case (shift)
-      2'd1: r = ((WB+1)'(v) + (WB+1)'(1)) >>> 1;
-      2'd2: r = ((WB+1)'(v) + (WB+1)'(2)) >>> 2;
-      default: r = (WB+1)'(v);
+      2'd1: r = ((WB+1)'(v) + (WB+1)'(16)) >>> (FRACTION + 1);
+      2'd2: r = ((WB+1)'(v) + (WB+1)'(32)) >>> (FRACTION + 2);
+      default: r = ((WB+1)'(v) + (WB+1)'(8)) >>> FRACTION;
     endcase
     if (!r[WB] && r[WB-1:15] != '0) begin
       return 16'h7fff;
@@ -248,20 +269,24 @@ module tsd_dct_core #(
     assign control[s+1] = control_q;
   end
 
-  // Each rotation is (x * c + round) >> shift, bits shift to shift + 19. The rows of the constant's signed
+  // Each rotation is (x * c + round) >> shift, as wide as its stage. The rows of the constant's signed
   // digits meet in a tree of 3:2 compressors, and only the carry of the bits below the shift is formed;
   // the upper bits select between sums with and without a carry in. No carry chain is then longer than
   // the shift, whatever adders synthesis picks.
-  logic signed [19:0] rotation_in [ROTATIONS];
-  logic [19:0] rotation_out [ROTATIONS];
+  logic signed [RW-1:0] rotation_in [ROTATIONS];
+  logic [RW-1:0] rotation_out [ROTATIONS];
 
   for (genvar i = 0; i < ROTATIONS; i++) begin : g_rotation
     localparam int C = rotation_constant(i);
     localparam int D = csd_count(C);
     localparam int R = D + 1;
     localparam int LEVELS = tree_levels(R);
-    localparam int SHIFT = (i < 32) ? 13 : 14;
-    localparam int ROUND = (i < 36) ? 4096 : 8192;
+    localparam int SHIFT = rotation_shift(i);
+    localparam int ROUND = (i >= 32 && i < 36) ? 4096 : 1 << (SHIFT - 1);
+    localparam int OW = rotation_width(i);
+    localparam int MW = OW / 2;
+    localparam int TW = OW - MW;
+    localparam int PW = SHIFT + OW;
 
     if (i < 16 && !WIDE) begin : g_none
       assign rotation_out[i] = '0;
@@ -271,8 +296,8 @@ module tsd_dct_core #(
       logic [PW-1:0] s;
       logic [PW-1:0] c;
       logic [SHIFT:0] low;
-      logic [10:0] middle [2];
-      logic [9:0] top [2];
+      logic [MW:0] middle [2];
+      logic [TW-1:0] top [2];
       logic carry_mid;
 
       assign x = PW'(rotation_in[i]);
@@ -318,12 +343,13 @@ module tsd_dct_core #(
       assign s = g_level[LEVELS-1].out[0];
       assign c = g_level[LEVELS-1].out[1];
       assign low = {1'b0, s[SHIFT-1:0]} + {1'b0, c[SHIFT-1:0]};
-      assign middle[0] = {1'b0, s[SHIFT+:10]} + {1'b0, c[SHIFT+:10]};
-      assign middle[1] = {1'b0, s[SHIFT+:10]} + {1'b0, c[SHIFT+:10]} + 11'd1;
-      assign top[0] = s[SHIFT+10+:10] + c[SHIFT+10+:10];
-      assign top[1] = s[SHIFT+10+:10] + c[SHIFT+10+:10] + 10'd1;
-      assign carry_mid = low[SHIFT] ? middle[1][10] : middle[0][10];
-      assign rotation_out[i] = {carry_mid ? top[1] : top[0], low[SHIFT] ? middle[1][9:0] : middle[0][9:0]};
+      assign middle[0] = {1'b0, s[SHIFT+:MW]} + {1'b0, c[SHIFT+:MW]};
+      assign middle[1] = {1'b0, s[SHIFT+:MW]} + {1'b0, c[SHIFT+:MW]} + (MW+1)'(1);
+      assign top[0] = s[SHIFT+MW+:TW] + c[SHIFT+MW+:TW];
+      assign top[1] = s[SHIFT+MW+:TW] + c[SHIFT+MW+:TW] + TW'(1);
+      assign carry_mid = low[SHIFT] ? middle[1][MW] : middle[0][MW];
+      assign rotation_out[i] = RW'($signed({carry_mid ? top[1] : top[0],
+                                            low[SHIFT] ? middle[1][MW-1:0] : middle[0][MW-1:0]}));
     end
   end
 
@@ -376,10 +402,10 @@ module tsd_dct_core #(
 
     // outer rotation
     for (genvar n = 0; n < 16; n++) begin : g_current
-      assign rotation_in[n] = 20'(front_q[n]);
+      assign rotation_in[n] = RW'(front_q[n]);
 
       always_ff @(posedge stage_gclk[1]) begin
-        current_q[n] <= front_rotate_q ? HW'(rotation_out[n]) : HW'(front_q[n]);
+        current_q[n] <= front_rotate_q ? HW'(rotation_out[n]) : HW'(front_q[n]) <<< FRACTION;
       end
     end
 
@@ -456,10 +482,10 @@ module tsd_dct_core #(
   logic signed [W1-1:0] c0_q [8];
 
   for (genvar n = 0; n < 8; n++) begin : g_l16
-    assign rotation_in[16+n] = 20'(x16_q[n]);
+    assign rotation_in[16+n] = RW'(x16_q[n]);
 
     always_ff @(posedge stage_gclk[L16+1]) begin
-      c0_q[n] <= x16_rotate_q[n] ? W1'(rotation_out[16+n]) : W1'(x16_q[n]);
+      c0_q[n] <= x16_rotate_q[n] ? W1'(rotation_out[16+n]) : W1'(x16_q[n]) <<< LIFT16;
     end
   end
 
@@ -487,7 +513,7 @@ module tsd_dct_core #(
   logic signed [W2-1:0] c1_q [8];
 
   for (genvar n = 0; n < 4; n++) begin : g_l8
-    assign rotation_in[24+n] = 20'(x8_q[4+n]);
+    assign rotation_in[24+n] = RW'(x8_q[4+n]);
 
     always_ff @(posedge stage_gclk[L8+1]) begin
       c1_q[n] <= x8_q[n];
@@ -512,7 +538,7 @@ module tsd_dct_core #(
 
   for (genvar q = 0; q < 2; q++) begin : g_l4
     for (genvar n = 0; n < 2; n++) begin : g_lane
-      assign rotation_in[28+2*q+n] = 20'(x4_q[4*q+2+n]);
+      assign rotation_in[28+2*q+n] = RW'(x4_q[4*q+2+n]);
 
       always_ff @(posedge stage_gclk[L4+1]) begin
         c2_q[4*q+n] <= x4_q[4*q+n];
@@ -538,7 +564,7 @@ module tsd_dct_core #(
   logic signed [DW-1:0] dc_q [2];
 
   for (genvar p = 0; p < 4; p++) begin : g_l2
-    assign rotation_in[32+p] = 20'(x2_diff_q[p]);
+    assign rotation_in[32+p] = RW'(x2_diff_q[p]);
 
     always_ff @(posedge stage_gclk[L2+1]) begin
       c3_q[2*p] <= (p % 2 == 0) ? x2_sum_q[p] : (x2_sum_q[p] >>> 1);
@@ -546,7 +572,7 @@ module tsd_dct_core #(
     end
 
     if (p % 2 == 0) begin : g_dc
-      assign rotation_in[36+p/2] = 20'(x2_sum_q[p]);
+      assign rotation_in[36+p/2] = RW'(x2_sum_q[p]);
 
       always_ff @(posedge stage_gclk[L2+1]) begin
         dc_q[p/2] <= DW'(rotation_out[36+p/2]);
