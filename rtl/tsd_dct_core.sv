@@ -202,17 +202,21 @@ module tsd_dct_core #(
     return DW;
   endfunction
 
-  // The range test looks at the upper bits alone, which keeps a comparator off the rounding adder.
+  // Each shift rounds with its own increment, and the shift picks among the results, which keeps the shift's
+  // fan-out off the carry chain. The range test looks at the upper bits alone, which keeps a comparator off
+  // the rounding adder.
+  localparam int RB = WB - FRACTION + 2;
+
   function automatic logic [15:0] round_clip(input logic signed [WB-1:0] v, input logic [1:0] shift);
-    logic signed [WB:0] r;
-    case (shift)
-      2'd1: r = ((WB+1)'(v) + (WB+1)'(16)) >>> (FRACTION + 1);
-      2'd2: r = ((WB+1)'(v) + (WB+1)'(32)) >>> (FRACTION + 2);
-      default: r = ((WB+1)'(v) + (WB+1)'(8)) >>> FRACTION;
-    endcase
-    if (!r[WB] && r[WB-1:15] != '0) begin
+    logic signed [RB-1:0] rounded [3];
+    logic signed [RB-1:0] r;
+    rounded[0] = (RB'(v >>> (FRACTION - 1)) + RB'(1)) >>> 1;
+    rounded[1] = (RB'(v >>> FRACTION) + RB'(1)) >>> 1;
+    rounded[2] = (RB'(v >>> (FRACTION + 1)) + RB'(1)) >>> 1;
+    r = (shift == 2'd2) ? rounded[2] : (shift == 2'd1) ? rounded[1] : rounded[0];
+    if (!r[RB-1] && r[RB-2:15] != '0) begin
       return 16'h7fff;
-    end else if (r[WB] && r[WB-1:15] != '1) begin
+    end else if (r[RB-1] && r[RB-2:15] != '1) begin
       return 16'h8000;
     end
     return r[15:0];
