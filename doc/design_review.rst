@@ -123,3 +123,39 @@ Changes made in the specification
      - medium
      - The transform is defined recursively from the VP9 cospi constants as a DCT-II of the sums and a DCT-IV of the differences, computed as a DCT-II and a running difference. One 16-point network of constant multipliers serves every size in each pipe.
      - ``test=sizes`` coefficients through the decisions, and the unit tests of the transform against the model
+
+Review of the architecture as built
+-----------------------------------
+
+After RTL freeze the specification as built (lanes split by candidate and plane type, pipes reading the residual
+buffer on their own grants, control items carried through the store rings, the recursive transform at half rate,
+two-path quantizers) was reviewed against the requirements, with the reference model run on small inputs. The lane
+handoff, the contexts, ring release, the order of the four streams in decision control, residual grants, all-intra
+superblocks, the APB crossing across one-domain resets and the width of the RD cost were found sound. Three faults
+were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The odd half of the recursive transform is a DCT-II of rounded products followed by a running difference, so each product's rounding error is carried into every later odd coefficient. Against a floating-point DCT-II at the same scale, 3,000 random vectors within +-1020 gave a worst error of 2.4 at k = 1 rising to 11.9 at k = 25 at 32 points, and 5.8 at k = 15 at 16 points. A 32x32 horizontal ramp (``col*510//31 - 255`` on every row) gave ``F[0][19]`` = -28 and ``F[0][31]`` = +6 where -39 and 0 were due, and at quantizer step 16 the end of block moved from 472 to 528.
+     - medium
+     - Each pass carries four fraction bits through the recursion: the input is shifted left by 4 more and the pass's one rounding step removes them. The worst one-dimensional error falls to 1.6 at 32 points and 1.1 at 16. The specification, the model and the transform engine changed after RTL freeze for this finding, and the outline stayed as frozen.
+     - @B1_COVER@
+   * - B2
+     - Firmware writes ``SEG_STEP[0]`` for frame N+1 during frame N; frame N drains, the first block of N+1 copies the shadows, and only then does the ``SEG_MUL[0]`` write land. Frame N+1 runs with the new step and the old multiplier (at a = 100 in a 16x16 block, q = 25 and a squared error of 10,000 instead of q = 13 and 16) for every block of the segment, and the snapshot can be caught the same way. Firmware cannot tell on which side of the copy a write fell.
+     - medium
+     - A commit bit (``COMMIT``): the frame start waits for it, copies the settings, rebuilds the tables and then clears it, and writes to the segment registers and the snapshot complete with ``apb_pslverr`` while it is set. Firmware sees from the bit and from each write's response on which side of the frame start the write fell.
+     - @B2_COVER@
+   * - B3
+     - At four lanes, 7680x4320 in whole superblocks is 120 x 68 = 8,160 superblocks, and at 4,096 cycles each 30 frames need 1.0027 x 10^9 cycles a second before the drain and the table rebuild of each frame start, so "8K30" overstates the rate by 0.27%.
+     - low
+     - The specification and the README state the rate reached at 1.0 GHz with the frame-start cost counted.
+     - @B3_COVER@
+
