@@ -147,15 +147,15 @@ were shown.
      - The odd half of the recursive transform is a DCT-II of rounded products followed by a running difference, so each product's rounding error is carried into every later odd coefficient. Against a floating-point DCT-II at the same scale, 3,000 random vectors within +-1020 gave a worst error of 2.4 at k = 1 rising to 11.9 at k = 25 at 32 points, and 5.8 at k = 15 at 16 points. A 32x32 horizontal ramp (``col*510//31 - 255`` on every row) gave ``F[0][19]`` = -28 and ``F[0][31]`` = +6 where -39 and 0 were due, and at quantizer step 16 the end of block moved from 472 to 528.
      - medium
      - Each pass carries four fraction bits through the recursion: the input is shifted left by 4 more and the pass's one rounding step removes them. The worst one-dimensional error falls to 1.6 at 32 points and 1.1 at 16. The specification, the model and the transform engine changed after RTL freeze for this finding, and the outline stayed as frozen.
-     - @B1_COVER@
+     - ``model/test_transform.py`` (every size, random and edge blocks, against the recursion in floating point and against an exact DCT-II; edge blocks at 16 and 32 points miss the aim of 2 against the exact DCT-II because of the constants, listed as an open item), the ramp case (``tests/cases/ramp``, end of block 472) in bench run ``test=small``, and the timing of the wider engine in the whole sign-off
    * - B2
      - Firmware writes ``SEG_STEP[0]`` for frame N+1 during frame N; frame N drains, the first block of N+1 copies the shadows, and only then does the ``SEG_MUL[0]`` write land. Frame N+1 runs with the new step and the old multiplier (at a = 100 in a 16x16 block, q = 25 and a squared error of 10,000 instead of q = 13 and 16) for every block of the segment, and the snapshot can be caught the same way. Firmware cannot tell on which side of the copy a write fell.
      - medium
      - A commit bit (``COMMIT``): the frame start waits for it, copies the settings, rebuilds the tables and then clears it, and writes to the segment registers and the snapshot complete with ``apb_pslverr`` while it is set. Firmware sees from the bit and from each write's response on which side of the frame start the write fell.
-     - @B2_COVER@
+     - bench run ``test=frames`` with the straddle case (``tests/cases/straddle``: frame 1's start held while frame 2's settings are written, writes refused until the frame start clears ``COMMIT``, a refused snapshot write, both frames' decisions checked against the model), and ``COMMIT`` in ``test=registers``, ``test=reset_apb`` and ``test=reset_core``
    * - B3
      - At four lanes, 7680x4320 in whole superblocks is 120 x 68 = 8,160 superblocks, and at 4,096 cycles each 30 frames need 1.0027 x 10^9 cycles a second before the drain and the table rebuild of each frame start, so "8K30" overstates the rate by 0.27%.
      - low
      - The specification and the README state the rate reached at 1.0 GHz with the frame-start cost counted.
-     - @B3_COVER@
+     - the Throughput section of the specification and the README, from ``test=workload`` (cycles per superblock) and ``test=frames`` (12,938 cycles between superblocks across a frame start): 29.91 frames a second
 
