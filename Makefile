@@ -16,6 +16,7 @@ LEFS = $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(for
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/power.mk
 include tools/targets.mk
 
 .PHONY: synth floorplan pdn place cts route eco gds views check-floorplan check-floorplan-bad check-targets check-targets-bad ir-early \
