@@ -60,3 +60,8 @@ puts $report [format "total %.1f mW, macros %.1f mW, other instances %.1f mW" [e
 puts $report ""
 puts $report $power
 close $report
+
+# sign-off's power check needs the activity of 95% of the pins
+if {$annotated < 0.95 * $pins} {
+    error "power_virus: activity on $annotated of $pins pins, under 95%"
+}
