@@ -6,6 +6,8 @@ SYN_DIR ?= build/syn
 FLOW_DIR ?= build/flow
 FLOW_SDC = constraints/flow.sdc
 FLOW_CONSTRAINTS = $(FLOW_SDC) $(addprefix constraints/,clocks.sdc boundary.sdc interfaces.sdc crossings.sdc)
+SIGNOFF = signoff
+SIGNOFF_CONFIG = signoff/hubli_tsd.toml
 MACROS = fakeram7_256x256 fakeram7_64x256 fakeram_256x128
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
@@ -167,8 +169,6 @@ $(FLOW_DIR)/views/hubli_tsd_slow.lib $(FLOW_DIR)/views/hubli_tsd.spef $(FLOW_DIR
 
 # Checks of every landing: model tests, the bench through sign-off, the flow through placement with its checks and
 # equivalence, and sign-off's early constraint check on the placed design. Results are counted on the last line.
-SIGNOFF = signoff
-SIGNOFF_CONFIG = signoff/hubli_tsd.toml
 CI_CHECKS = ci-model ci-bench place-ci check-floorplan-bad ci-early scan-shift scan-shift-bad reset-x-rtl reset-x-bad check-targets-bad
 
 .PHONY: ci $(CI_CHECKS) bench signoff
