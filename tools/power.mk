@@ -14,7 +14,8 @@ $(POWER_DIR)/cells.v: $(LAYOUT_NETLIST)
 	$(CELLS) -o $@ $<
 
 # the whole workload on the netlist, which must pass and gives the window
-$(POWER_DIR)/window.txt: $(POWER_DIR)/cells.v $(MACRO_MODELS) tb/tb_hubli_tsd.sv tb/power_window.py $(SIGNOFF_CONFIG)
+$(POWER_DIR)/window.txt: $(POWER_DIR)/cells.v $(MACRO_MODELS) tb/tb_hubli_tsd.sv tb/power_window.py \
+		$(wildcard tests/cases/workload/*) $(SIGNOFF_CONFIG) $(DESIGN_JSON)
 	$(SIM) $(POWER_BENCH) > $(POWER_DIR)/workload.log 2>&1 \
 		|| { grep -E '^(ERROR|BENCH)' $(POWER_DIR)/workload.log | head -n 40; exit 1; }
 	$(POWER_WINDOW) window $(POWER_DIR)/workload.log > $@
