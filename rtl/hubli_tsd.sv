@@ -45,8 +45,10 @@ module hubli_tsd #(
   logic exercise;
   costs_t costs;
 
+  logic committed;
   logic copy_req;
-  logic copy_done;
+  logic clear_req;
+  logic clear_done;
   logic rebuild_start;
   logic rebuild_busy;
   logic frame_open;
@@ -194,8 +196,10 @@ module hubli_tsd #(
     .rst_n(core_rst_n),
     .seg(seg),
     .exercise(exercise),
+    .committed(committed),
     .copy_req(copy_req),
-    .copy_done(copy_done),
+    .clear_req(clear_req),
+    .clear_done(clear_done),
     .unit_idle(unit_idle),
     .frame_open(frame_open),
     .rebuild_busy(rebuild_busy),
@@ -240,8 +244,10 @@ module hubli_tsd #(
     .release_a(release_a),
     .release_b(release_b),
     .unit_idle(unit_idle),
+    .committed(committed),
     .copy_req(copy_req),
-    .copy_done(copy_done),
+    .clear_req(clear_req),
+    .clear_done(clear_done),
     .rebuild_start(rebuild_start),
     .rebuild_busy(rebuild_busy),
     .bist_busy(bist_busy),

@@ -36,8 +36,10 @@ module tsd_intake #(
   output logic [1:0] bist_fail,
 
   input  logic unit_idle,
+  input  logic committed,
   output logic copy_req,
-  input  logic copy_done,
+  output logic clear_req,
+  input  logic clear_done,
   output logic rebuild_start,
   input  logic rebuild_busy,
   input  logic bist_busy,
@@ -192,19 +194,22 @@ module tsd_intake #(
   logic first_q;
   logic frame_q;
   logic fs_started_q;
-  logic copy_req_q;
-  logic copied_q;
+  logic clear_req_q;
+  logic clear_sent_q;
+  logic cleared_q;
   logic rebuild_start_q;
   logic end_pending_q;
   logic is_frame_start;
   logic own_empty;
   logic fs_go;
+  logic fs_built;
   logic fs_ready;
 
   assign own_empty = queue_empty && !end_pending_q && buffers_free;
   assign is_frame_start = in_valid_q && in_header_q && (kind == KIND_SB) && (first_of_frame || first_q);
-  assign fs_go = is_frame_start && !fs_started_q && own_empty && unit_idle && !bist_busy;
-  assign fs_ready = fs_started_q && copied_q && !rebuild_start_q && !rebuild_busy;
+  assign fs_go = is_frame_start && !fs_started_q && own_empty && unit_idle && !bist_busy && committed;
+  assign fs_built = fs_started_q && !rebuild_start_q && !rebuild_busy;
+  assign fs_ready = fs_started_q && cleared_q;
 
   // header decisions
   logic take_sb;
@@ -426,28 +431,34 @@ module tsd_intake #(
     end
   end
 
-  // frame start hold, copy and rebuild
+  // frame start hold, copy and rebuild, commit clear
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_q <= 1'b1;
       frame_q <= 1'b0;
       fs_started_q <= 1'b0;
-      copy_req_q <= 1'b0;
-      copied_q <= 1'b0;
+      clear_req_q <= 1'b0;
+      clear_sent_q <= 1'b0;
+      cleared_q <= 1'b0;
       rebuild_start_q <= 1'b0;
     end else begin
       rebuild_start_q <= fs_go;
+      clear_req_q <= 1'b0;
       if (fs_go) begin
         fs_started_q <= 1'b1;
-        copy_req_q <= 1'b1;
-      end else if (copy_req_q && copy_done) begin
-        copy_req_q <= 1'b0;
-        copied_q <= 1'b1;
+      end
+      if (fs_built && !clear_sent_q) begin
+        clear_req_q <= 1'b1;
+        clear_sent_q <= 1'b1;
+      end
+      if (clear_done) begin
+        cleared_q <= 1'b1;
       end
       if (take_sb && is_frame_start) begin
         first_q <= 1'b0;
         fs_started_q <= 1'b0;
-        copied_q <= 1'b0;
+        clear_sent_q <= 1'b0;
+        cleared_q <= 1'b0;
       end
       if (accept && res_header && (res_data[1:0] == KIND_SB) && (res_data[2] || first_q)) begin
         frame_q <= 1'b1;
@@ -457,7 +468,9 @@ module tsd_intake #(
     end
   end
 
-  assign copy_req = copy_req_q;
+  // the settings copy and the rebuild start together
+  assign copy_req = rebuild_start_q;
+  assign clear_req = clear_req_q;
   assign rebuild_start = rebuild_start_q;
   assign frame_open = frame_q;
   // a frame start waiting for the drain does not count against idle, because the unit's idle

@@ -18,8 +18,10 @@ module tsd_regs (
   output tsd_pkg::seg_t seg [8],
   output logic exercise,
 
+  output logic committed,
   input logic copy_req,
-  output logic copy_done,
+  input logic clear_req,
+  output logic clear_done,
 
   output logic bist_start,
   input logic bist_busy,
@@ -57,8 +59,9 @@ module tsd_regs (
   endfunction
 
   // pclk side
-  logic up_q;
   logic exercise_q;
+  logic commit_q;
+  logic clear_seen_q;
   logic [31:0] step_q [8];
   logic [31:0] mul_q [8];
   logic [19:0] rd_q [8];
@@ -67,7 +70,6 @@ module tsd_regs (
   logic [13:0] fail_q;
   logic [255:0] staging_mask;
   logic request_q;
-  logic copy_ack_q;
   logic op_bist_q;
   logic op_write_q;
   logic [5:0] op_word_q;
@@ -78,7 +80,7 @@ module tsd_regs (
 
   logic core_up_p;
   logic ack_p;
-  logic copy_req_p;
+  logic clear_p;
   logic idle_p;
   logic frame_open_p;
   logic rebuild_busy_p;
@@ -93,16 +95,17 @@ module tsd_regs (
   logic is_status;
   logic is_bist_start;
   logic is_bist_result;
+  logic is_commit;
   logic is_seg;
   logic is_snap;
   logic [2:0] seg_index;
   logic [1:0] seg_field;
   logic [2:0] snap_slice;
   logic core_op;
+  logic locked;
   logic refused;
   logic answered;
   logic launch;
-  logic copy_hold;
   logic ready;
   logic access_error;
   logic decide;
@@ -114,16 +117,14 @@ module tsd_regs (
   logic core_up_q;
   logic core_down_seen_c;
   logic request_c;
-  logic apb_up_c;
-  logic copy_ack_c;
+  logic commit_c;
   op_state_t op_state_q;
   logic ack_q;
   logic ack_error_q;
   logic [31:0] read_hold_q;
   logic bist_ok;
-  logic copy_wait_q;
-  logic copy_request_q;
-  logic copy_done_q;
+  logic clear_q;
+  logic clear_done_q;
   tsd_pkg::seg_t seg_q [8];
 
   // clk to pclk
@@ -140,7 +141,7 @@ module tsd_regs (
 
   tsd_sync u_sync_core_up (.clk(pclk), .rst_n(prst_n), .d(core_up_q), .q(core_up_p));
   tsd_sync #(.RESET_VALUE(1'b1)) u_sync_ack (.clk(pclk), .rst_n(prst_n), .d(ack_q), .q(ack_p));
-  tsd_sync u_sync_copy_req (.clk(pclk), .rst_n(prst_n), .d(copy_request_q), .q(copy_req_p));
+  tsd_sync #(.RESET_VALUE(1'b1)) u_sync_clear (.clk(pclk), .rst_n(prst_n), .d(clear_q), .q(clear_p));
   tsd_sync u_sync_idle (.clk(pclk), .rst_n(prst_n), .d(status_q[0]), .q(idle_p));
   tsd_sync u_sync_frame_open (.clk(pclk), .rst_n(prst_n), .d(status_q[1]), .q(frame_open_p));
   tsd_sync u_sync_rebuild_busy (.clk(pclk), .rst_n(prst_n), .d(status_q[2]), .q(rebuild_busy_p));
@@ -153,8 +154,7 @@ module tsd_regs (
 
   // pclk to clk
   tsd_sync u_sync_request (.clk(clk), .rst_n(rst_n), .d(request_q), .q(request_c));
-  tsd_sync #(.RESET_VALUE(1'b1)) u_sync_apb_up (.clk(clk), .rst_n(rst_n), .d(up_q), .q(apb_up_c));
-  tsd_sync u_sync_copy_ack (.clk(clk), .rst_n(rst_n), .d(copy_ack_q), .q(copy_ack_c));
+  tsd_sync u_sync_commit (.clk(clk), .rst_n(rst_n), .d(commit_q), .q(commit_c));
   tsd_sync u_sync_exercise (.clk(clk), .rst_n(rst_n), .d(exercise_q), .q(exercise));
   tsd_sync u_sync_core_down (.clk(clk), .rst_n(rst_n), .d(~core_up_p), .q(core_down_seen_c));
 
@@ -164,6 +164,7 @@ module tsd_regs (
   assign is_status = apb_paddr[11:2] == 10'h002;
   assign is_bist_start = apb_paddr[11:2] == 10'h003;
   assign is_bist_result = apb_paddr[11:2] == 10'h004;
+  assign is_commit = apb_paddr[11:2] == 10'h005;
   assign is_seg = apb_paddr[11:7] == 5'b00010;
   assign is_snap = apb_paddr[11];
   assign seg_index = apb_paddr[6:4];
@@ -178,10 +179,10 @@ module tsd_regs (
   // synchronizer resets high, so after an apb reset it reads as pending until the core side is seen idle
   assign core_op = is_snap ? !apb_pwrite || snap_slice == 3'd7
                            : is_bist_start && apb_pwrite && apb_pstrb[0] && apb_pwdata[0];
-  assign refused = !core_up_p || (is_snap && bist_busy_p);
+  assign locked = commit_q && apb_pwrite && (is_seg || is_snap);
+  assign refused = !core_up_p || (is_snap && bist_busy_p) || locked;
   assign answered = request_q && ack_p;
   assign launch = pending && core_op && !refused && !request_q && !ack_p;
-  assign copy_hold = copy_req_p || copy_ack_q;
 
   // A refusal waits for the access phase. The core state reaches pclk through synchronizers that restart with an apb
   // reset, and an access that starts four edges after presetn rises must still see the core up.
@@ -193,8 +194,8 @@ module tsd_regs (
       ready = !refused || apb_penable;
       access_error = refused;
     end else begin
-      ready = !(is_seg && apb_pwrite && copy_hold);
-      access_error = 1'b0;
+      ready = 1'b1;
+      access_error = locked;
     end
   end
 
@@ -216,20 +217,33 @@ module tsd_regs (
   assign apb_pslverr = pslverr_q;
   assign apb_prdata = prdata_q;
 
-  // pready, the request and the copy acknowledge drop at the port stage of the apb reset, one edge before
-  // the staging register and the shadows clear, so the core side has let go of them by then
+  // pready, the request and the commit bit drop at the port stage of the apb reset, one edge before the staging
+  // register and the shadows clear, so the core side has let go of them by then
   always_ff @(posedge pclk) begin
     if (!prst_port_n) begin
-      up_q <= 1'b0;
       request_q <= 1'b0;
-      copy_ack_q <= 1'b0;
     end else begin
-      up_q <= 1'b1;
-      copy_ack_q <= copy_req_p;
       if (decide) begin
         request_q <= 1'b0;
       end else if (launch) begin
         request_q <= 1'b1;
+      end
+    end
+  end
+
+  // The commit bit clears on the rising edge of the clear request, so that a commit written while the request is
+  // still seen high stands. The edge register resets high and the clear synchronizer resets high, because an apb
+  // reset has cleared the bit already and the request it leaves behind must not clear a later commit.
+  always_ff @(posedge pclk) begin
+    if (!prst_port_n) begin
+      commit_q <= 1'b0;
+      clear_seen_q <= 1'b1;
+    end else begin
+      clear_seen_q <= clear_p;
+      if (clear_p && !clear_seen_q) begin
+        commit_q <= 1'b0;
+      end else if (store && is_commit && apb_pstrb[0] && apb_pwdata[0]) begin
+        commit_q <= 1'b1;
       end
     end
   end
@@ -311,6 +325,8 @@ module tsd_regs (
       rdata = ID_VALUE;
     end else if (is_ctrl) begin
       rdata = {31'd0, exercise_q};
+    end else if (is_commit) begin
+      rdata = {31'd0, commit_q};
     end else if (is_status) begin
       rdata = {26'd0, !core_up_p, bist_done_p, bist_busy_p, rebuild_busy_p, frame_open_p, idle_p};
     end else if (is_bist_result) begin
@@ -384,43 +400,35 @@ module tsd_regs (
     end
   end
 
-  // segment copy: the pclk side holds segment writes while the request or its acknowledge is up, and an
-  // apb side in reset skips the copy
+  // Commit handshake. The frame start leaves its hold only on a synchronized commit, and the clear request stays up
+  // until the commit is seen low, so that a stale commit level never starts a second copy. The bit stays low for at
+  // least one pclk period after a clear, which the synchronizer always sees at these clock rates.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      copy_wait_q <= 1'b0;
-      copy_request_q <= 1'b0;
-      copy_done_q <= 1'b0;
+      clear_q <= 1'b0;
+      clear_done_q <= 1'b0;
     end else begin
-      copy_done_q <= 1'b0;
-      if (copy_request_q) begin
-        if (!apb_up_c || copy_ack_c) begin
-          copy_request_q <= 1'b0;
-          copy_done_q <= 1'b1;
-        end
-      end else if (copy_wait_q || (copy_req && !copy_done_q)) begin
-        if (!apb_up_c) begin
-          copy_wait_q <= 1'b0;
-          copy_done_q <= 1'b1;
-        end else if (!copy_ack_c) begin
-          copy_wait_q <= 1'b0;
-          copy_request_q <= 1'b1;
-        end else begin
-          copy_wait_q <= 1'b1;
-        end
+      clear_done_q <= 1'b0;
+      if (clear_req) begin
+        clear_q <= 1'b1;
+      end else if (clear_q && !commit_c) begin
+        clear_q <= 1'b0;
+        clear_done_q <= 1'b1;
       end
     end
   end
 
-  assign copy_done = copy_done_q;
+  assign committed = commit_c && !clear_q;
+  assign clear_done = clear_done_q;
 
-  // active settings
+  // The copy comes one cycle after the frame start saw the commit, without checking it again. An apb reset drops
+  // the commit bit one pclk edge before the shadows, so they still hold the committed values at this point.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < 8; s++) begin
         seg_q[s] <= '0;
       end
-    end else if (copy_request_q && copy_ack_c && apb_up_c) begin
+    end else if (copy_req) begin
       for (int s = 0; s < 8; s++) begin
         seg_q[s].dc_step <= step_q[s][15:0];
         seg_q[s].ac_step <= step_q[s][31:16];
