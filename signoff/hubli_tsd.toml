@@ -58,8 +58,8 @@ reason = "asynchronous reset pins, synchronized on both edges by three flops in 
 # single-bit flags between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.request_q", "u_regs.ack_q", "u_regs.copy_request_q", "u_regs.copy_ack_q", "u_regs.up_q", "u_regs.core_up_q", "u_regs.exercise_q", "u_regs.status_q", "u_regs.fail_q", "u_regs.u_sync_core_up.stage2_q"]
-reason = "request and acknowledge of the access and copy handshakes, the reset state of each side, the memory exercise bit, and the core status and memory-test flags, each a single register bit through a two-flop synchronizer"
+from = ["u_regs.request_q", "u_regs.ack_q", "u_regs.commit_q", "u_regs.clear_q", "u_regs.core_up_q", "u_regs.exercise_q", "u_regs.status_q", "u_regs.fail_q", "u_regs.u_sync_core_up.stage2_q"]
+reason = "request and acknowledge of the access handshake, the commit bit and the frame start's request to clear it, the core's reset state, the memory exercise bit, and the core status and memory-test flags, each a single register bit through a two-flop synchronizer"
 
 # words held still while a handshake is up
 [[crossing]]
@@ -70,7 +70,7 @@ reason = "the APB side loads the operation and the staging word before it raises
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.step_q", "u_regs.mul_q", "u_regs.rd_q"]
-reason = "segment shadows are held while the copy handshake is up, and the core side copies them on the synchronized acknowledge"
+reason = "segment writes are refused while the commit bit is set, and the core side copies the shadows only after it has seen the synchronized commit bit high"
 
 [[crossing]]
 scheme = "qualified"
