@@ -337,9 +337,9 @@ Both resets pass a three-stage synchronizer on both edges. Every flop that holds
 ==================  ===============================================================================================
 event               effect
 ==================  ===============================================================================================
-``rst_n`` low       from the third rising ``clk`` edge after ``rst_n`` falls, ``res_ready`` and ``dec_valid`` are low; every block in the unit is discarded; the active settings return to zero and the next superblock start is a frame start
+``rst_n`` low       from the third rising ``clk`` edge after ``rst_n`` falls, ``res_ready`` and ``dec_valid`` are low; every block in the unit is discarded; the active settings return to zero and the next superblock start is a frame start; the commit bit is kept
 ``rst_n`` high      ``res_ready`` can rise from the fourth ``clk`` edge after ``rst_n`` rises
-``presetn`` low     ``apb_pready`` is low, the APB registers return to reset values (shadows zero, memory exercise off), the core keeps running with its active settings
+``presetn`` low     ``apb_pready`` is low, the APB registers return to reset values (shadows zero, commit bit clear, memory exercise off), the core keeps running with its active settings
 ``presetn`` high    APB accesses complete again from the fourth ``pclk`` edge after ``presetn`` rises
 ==================  ===============================================================================================
 
