@@ -197,5 +197,5 @@ SIGNOFF_FLAGS ?=
 signoff: $(FLOW_DIR)/final.gds views
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(TARGETS_SIGNOFF) || status=1; \
-	$(MAKE) --no-print-directory -k check-targets scan-shift reset-x ir-maps || status=1; \
+	$(MAKE) --no-print-directory -k check-targets scan-shift reset-x ir-maps power-virus || status=1; \
 	exit $$status
