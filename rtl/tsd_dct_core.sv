@@ -8,8 +8,8 @@ module tsd_dct_core #(
   input  logic test_en,
 
   input  logic advance,
-  input  logic [HALF-1:0][13:0] a,
-  input  logic [HALF-1:0][13:0] b,
+  input  logic [HALF-1:0][15:0] a,
+  input  logic [HALF-1:0][15:0] b,
   input  logic [1:0] load,
   input  logic [1:0] source,
 
@@ -17,7 +17,7 @@ module tsd_dct_core #(
   input  logic [2:0] in_select,
   input  logic in_four,
   input  logic [2:0] in_role,
-  input  logic [1:0] in_shift,
+  input  logic [2:0] in_shift,
   input  logic [TAG_W-1:0] in_tag,
 
   output logic out_valid,
@@ -30,10 +30,12 @@ module tsd_dct_core #(
 
   // Each register holds the largest magnitude of its stage for any 9-bit residual, column pass included,
   // with the pass's four fraction bits. Prefix sums of the back end wrap inside WB, since only their final
-  // values must fit. The fraction bits of a pass input are zero, so the outer butterfly of the wide engine
-  // and level 16 of the narrow one drop them and lift their values as they leave.
+  // values must fit. A pass input comes with two of the four fraction bits (the row input is stored shifted
+  // by four, and the row result keeps two), and the other two are zero, so the outer butterfly of the wide
+  // engine and level 16 of the narrow one drop them and lift their values as they leave.
   localparam int FRACTION = 4;
-  localparam int HW = WIDE ? 20 : 14;
+  localparam int LIFT = 2;
+  localparam int HW = WIDE ? 20 : 16;
   localparam int W1 = WIDE ? 21 : 20;
   localparam int W2 = WIDE ? 22 : 21;
   localparam int W3 = WIDE ? 23 : 22;
@@ -41,7 +43,7 @@ module tsd_dct_core #(
   localparam int W5 = WIDE ? 24 : 22;
   localparam int WB = WIDE ? 24 : 22;
   localparam int DW = WIDE ? 22 : 21;
-  localparam int LIFT16 = WIDE ? 0 : FRACTION;
+  localparam int LIFT16 = WIDE ? 0 : LIFT;
 
   // Each level has a butterfly stage and a rotation stage. The wide engine adds the outer butterfly and
   // rotation in front and the level-32 merge before rounding.
@@ -185,9 +187,9 @@ module tsd_dct_core #(
     return 11585;
   endfunction
 
-  // A rotation of an input without fraction bits shifts by four less, which lifts its result by four.
+  // A rotation of a pass input shifts by two less, which lifts its result by two.
   function automatic int rotation_shift(input int i);
-    if (i < 16) return 13 - FRACTION;
+    if (i < 16) return 13 - LIFT;
     if (i < 24) return 13 - LIFT16;
     if (i < 32) return 13;
     return 14;
@@ -202,21 +204,26 @@ module tsd_dct_core #(
     return DW;
   endfunction
 
-  // Each shift rounds with its own increment, and the shift picks among the results, which keeps the shift's
-  // fan-out off the carry chain. The range test looks at the upper bits alone, which keeps a comparator off
-  // the rounding adder.
-  localparam int RB = WB - FRACTION + 2;
+  // The rounding shift is in_shift + 2: the row pass removes two of its four fraction bits and a_t more,
+  // the column pass all four and b_t more (in_shift = b_t + 2). The shift comes one-hot from a register of
+  // the stage before and is its own increment, so one adder serves every shift.
+  // The range test looks at the upper bits alone, which keeps a comparator off the rounding adder.
+  localparam int SHIFTS = 5;
+  localparam int LEAST_SHIFT = FRACTION - LIFT;
 
-  function automatic logic [15:0] round_clip(input logic signed [WB-1:0] v, input logic [1:0] shift);
-    logic signed [RB-1:0] rounded [3];
-    logic signed [RB-1:0] r;
-    rounded[0] = (RB'(v >>> (FRACTION - 1)) + RB'(1)) >>> 1;
-    rounded[1] = (RB'(v >>> FRACTION) + RB'(1)) >>> 1;
-    rounded[2] = (RB'(v >>> (FRACTION + 1)) + RB'(1)) >>> 1;
-    r = (shift == 2'd2) ? rounded[2] : (shift == 2'd1) ? rounded[1] : rounded[0];
-    if (!r[RB-1] && r[RB-2:15] != '0) begin
+  function automatic logic [15:0] round_clip(input logic signed [WB-1:0] v, input logic [SHIFTS-1:0] shift);
+    logic signed [WB:0] sum;
+    logic signed [WB:0] r;
+    sum = (WB+1)'(v) + (WB+1)'({shift, {(LEAST_SHIFT - 1){1'b0}}});
+    r = '0;
+    for (int k = 0; k < SHIFTS; k++) begin
+      if (shift[k]) begin
+        r = sum >>> (LEAST_SHIFT + k);
+      end
+    end
+    if (!r[WB] && r[WB-1:15] != '0) begin
       return 16'h7fff;
-    end else if (r[RB-1] && r[RB-2:15] != '1) begin
+    end else if (r[WB] && r[WB-1:15] != '1) begin
       return 16'h8000;
     end
     return r[15:0];
@@ -234,7 +241,7 @@ module tsd_dct_core #(
   typedef struct packed {
     logic four;
     roles_t role;
-    logic [1:0] shift;
+    logic [2:0] shift;
     logic [TAG_W-1:0] tag;
   } control_t;
 
@@ -366,7 +373,7 @@ module tsd_dct_core #(
   logic [2:0] select;
 
   if (WIDE) begin : g_outer
-    logic signed [14:0] front_q [16];
+    logic signed [16:0] front_q [16];
     logic signed [HW-1:0] current_q [16];
     logic signed [HW-1:0] held_q [16];
     logic front_rotate_q;
@@ -380,11 +387,11 @@ module tsd_dct_core #(
 
     // outer butterfly
     for (genvar n = 0; n < 16; n++) begin : g_front
-      logic signed [14:0] sum;
-      logic signed [14:0] diff;
+      logic signed [16:0] sum;
+      logic signed [16:0] diff;
 
-      assign sum = 15'($signed(a[n])) + 15'($signed(b[15-n]));
-      assign diff = 15'($signed(a[n])) - 15'($signed(b[15-n]));
+      assign sum = 17'($signed(a[n])) + 17'($signed(b[15-n]));
+      assign diff = 17'($signed(a[n])) - 17'($signed(b[15-n]));
 
       always_ff @(posedge stage_gclk[0]) begin
         if (load == LOAD_ROTATE) begin
@@ -392,7 +399,7 @@ module tsd_dct_core #(
         end else if (load == LOAD_SUM || source == SOURCE_OUTER) begin
           front_q[n] <= sum;
         end else begin
-          front_q[n] <= (source == SOURCE_B) ? 15'($signed(b[n])) : 15'($signed(a[n]));
+          front_q[n] <= (source == SOURCE_B) ? 17'($signed(b[n])) : 17'($signed(a[n]));
         end
       end
     end
@@ -409,7 +416,7 @@ module tsd_dct_core #(
       assign rotation_in[n] = RW'(front_q[n]);
 
       always_ff @(posedge stage_gclk[1]) begin
-        current_q[n] <= front_rotate_q ? HW'(rotation_out[n]) : HW'(front_q[n]) <<< FRACTION;
+        current_q[n] <= front_rotate_q ? HW'(rotation_out[n]) : HW'(front_q[n]) <<< LIFT;
       end
     end
 
@@ -722,9 +729,20 @@ module tsd_dct_core #(
     assign values = pf_q;
   end
 
+  // rounding
+  logic [7:0][SHIFTS-1:0] shift_q;
+
+  always_ff @(posedge stage_gclk[STAGES-2]) begin
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < SHIFTS; j++) begin
+        shift_q[k][j] <= (control[STAGES-2].shift == 3'(j));
+      end
+    end
+  end
+
   always_ff @(posedge stage_gclk[STAGES-1]) begin
     for (int k = 0; k < 8; k++) begin
-      out_data[k] <= round_clip(values[k], control[STAGES-1].shift);
+      out_data[k] <= round_clip(values[k], shift_q[k]);
     end
   end
 

@@ -143,8 +143,9 @@ module tsd_xform #(
     return (t == 2'd3) ? 2'd2 : (t == 2'd2) ? 2'd1 : 2'd0;
   endfunction
 
-  function automatic logic [1:0] column_shift(input logic [1:0] t);
-    return (t == 2'd3) ? 2'd2 : (t == 2'd0) ? 2'd0 : 2'd1;
+  // the column pass rounds off two more fraction bits than the row pass
+  function automatic logic [2:0] column_shift(input logic [1:0] t);
+    return (t == 2'd3) ? 3'd4 : (t == 2'd0) ? 3'd2 : 3'd3;
   endfunction
 
   // band buffer slots of a band
@@ -591,9 +592,9 @@ module tsd_xform #(
   end
 
   // Band buffer of eight rows. Rows 4..7 continue rows 0..3 for the largest size, and smaller bands take
-  // slots (tiles) of rows 0..3 or of rows 4..7. Samples are stored shifted left by two, as the row pass
+  // slots (tiles) of rows 0..3 or of rows 4..7. Samples are stored shifted left by four, as the row pass
   // takes them.
-  logic [13:0] band_buf [8][HALF];
+  logic [15:0] band_buf [8][HALF];
   logic [HALF-1:0][15:0] result_lo;
   logic [HALF-1:0][15:0] result_hi;
   logic [7:0][HALF-1:0] result_write;
@@ -602,7 +603,7 @@ module tsd_xform #(
     for (genvar p = 0; p < HALF; p++) begin : g_band_cell
       logic load;
       logic gclk;
-      logic [13:0] cell_q;
+      logic [15:0] cell_q;
 
       assign load = arrive && int'(arrive_slot) == SLOTS * (r / 4) + p / 4
                     && (!arrive_chroma || arrive_half == ((r % 4) >= 2));
@@ -616,9 +617,9 @@ module tsd_xform #(
 
       always_ff @(posedge gclk) begin
         if (load) begin
-          cell_q <= {{3{arrive_rows[r % 4][p % 4][8]}}, arrive_rows[r % 4][p % 4], 2'b00};
+          cell_q <= {{3{arrive_rows[r % 4][p % 4][8]}}, arrive_rows[r % 4][p % 4], 4'b0000};
         end else begin
-          cell_q <= (r < 4) ? result_lo[p][13:0] : result_hi[p][13:0];
+          cell_q <= (r < 4) ? result_lo[p] : result_hi[p];
         end
       end
 
@@ -627,7 +628,7 @@ module tsd_xform #(
   end
 
   // column vector, two halves
-  logic [13:0] column_vec [2][HALF];
+  logic [15:0] column_vec [2][HALF];
   logic [2:0] fill_valid_q;
   logic [GW-1:0] fill_slot_q [3];
   logic [1:0] fill_column_q [3];
@@ -643,15 +644,15 @@ module tsd_xform #(
   assign fill_column = fill_column_q[2];
   assign fill_tile = fill_tile_q[2];
 
-  function automatic logic [13:0] tile_value(input logic [255:0] word, input int i, input int j);
-    return word[16 * (4 * i + j) +: 14];
+  function automatic logic [15:0] tile_value(input logic [255:0] word, input int i, input int j);
+    return word[16 * (4 * i + j) +: 16];
   endfunction
 
   // a 4x4 tile fills its slots at once, transposed
   for (genvar g = 0; g < GLOBAL; g++) begin : g_vec_slot
     logic gclk;
     logic take;
-    logic [13:0] cells_q [4];
+    logic [15:0] cells_q [4];
 
     assign take = fill_valid && (fill_tile ? (!WIDE || int'(fill_slot) / 4 == g / 4) : (int'(fill_slot) == g));
 
@@ -807,7 +808,7 @@ module tsd_xform #(
   logic xbuf_ce_q;
   logic xbuf_we_q;
   logic [5:0] xbuf_addr_q;
-  logic [15:0][13:0] xbuf_wdata_q;
+  logic [15:0][15:0] xbuf_wdata_q;
   logic [255:0] xbuf_wdata;
   logic write_back;
   logic write_grant;
@@ -815,7 +816,7 @@ module tsd_xform #(
   band_t retire_band;
   logic [3:0] write_count_q;
   logic [GW-1:0] write_slot;
-  logic [3:0][3:0][13:0] write_tile;
+  logic [3:0][3:0][15:0] write_tile;
 
   assign read_grant = walk_read;
   assign retire_band = bands_q[band_bp_q[1:0]];
@@ -878,10 +879,7 @@ module tsd_xform #(
     end
   end
 
-  // sign extension to 16 bits
-  for (genvar k = 0; k < 16; k++) begin : g_wdata
-    assign xbuf_wdata[16*k +: 16] = {{2{xbuf_wdata_q[k][13]}}, xbuf_wdata_q[k]};
-  end
+  assign xbuf_wdata = xbuf_wdata_q;
 
   tsd_sram_64x256 u_xbuf (
     .clk(clk),
@@ -1022,15 +1020,15 @@ module tsd_xform #(
   end
 
   // engine inputs
-  logic [HALF-1:0][13:0] core_a;
-  logic [HALF-1:0][13:0] core_b;
+  logic [HALF-1:0][15:0] core_a;
+  logic [HALF-1:0][15:0] core_b;
   logic [1:0] core_load;
   logic [1:0] core_source;
   logic core_valid;
   logic [2:0] core_select;
   logic core_four;
   logic [2:0] core_role;
-  logic [1:0] core_shift;
+  logic [2:0] core_shift;
   tag_t core_tag;
   logic core_out_valid;
   logic [TAG_W-1:0] core_out_tag;
@@ -1040,15 +1038,15 @@ module tsd_xform #(
   // The source vectors and the op are registered on their way to the engine, which keeps the source
   // selection out of the engine's first stage.
   logic input_gclk;
-  logic [HALF-1:0][13:0] input_a_q;
-  logic [HALF-1:0][13:0] input_b_q;
+  logic [HALF-1:0][15:0] input_a_q;
+  logic [HALF-1:0][15:0] input_b_q;
   logic input_valid_q;
   logic [1:0] input_load_q;
   logic [1:0] input_source_q;
   logic [2:0] input_select_q;
   logic input_four_q;
   logic [2:0] input_role_q;
-  logic [1:0] input_shift_q;
+  logic [2:0] input_shift_q;
   tag_t input_tag_q;
 
   always_comb begin
@@ -1095,7 +1093,7 @@ module tsd_xform #(
     core_select = SELECT_SUM;
     core_four = 1'b0;
     core_role = ROLE_SINGLE;
-    core_shift = seq_column_q ? column_shift(seq_t_q) : row_shift(seq_t_q);
+    core_shift = seq_column_q ? column_shift(seq_t_q) : 3'(row_shift(seq_t_q));
     core_tag = '0;
     core_tag.column = seq_column_q;
     core_tag.band = seq_band_q;
