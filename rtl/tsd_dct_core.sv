@@ -45,15 +45,23 @@ module tsd_dct_core #(
   localparam int DW = WIDE ? 22 : 21;
   localparam int LIFT16 = WIDE ? 0 : LIFT;
 
-  // Each level has a butterfly stage and a rotation stage. The wide engine adds the outer butterfly and
-  // rotation in front and the level-32 merge before rounding.
+  // Each level has a butterfly stage and a rotation stage, and a split rotation takes one stage more. The
+  // wide engine adds the outer butterfly and rotation in front and the level-32 merge before rounding.
+  localparam bit SPLIT16 = 1'b1;
+  localparam bit SPLIT8 = 1'b1;
+  localparam bit SPLIT4 = 1'b0;
+  localparam bit SPLIT2 = 1'b1;
   localparam int L16 = WIDE ? 2 : 0;
-  localparam int L8 = L16 + 2;
-  localparam int L4 = L16 + 4;
-  localparam int L2 = L16 + 6;
-  localparam int MERGE = L16 + 8;
-  localparam int PREFIX = L16 + 9;
-  localparam int STAGES = WIDE ? L16 + 13 : L16 + 12;
+  localparam int C16 = L16 + 1 + SPLIT16;
+  localparam int L8 = C16 + 1;
+  localparam int C8 = L8 + 1 + SPLIT8;
+  localparam int L4 = C8 + 1;
+  localparam int C4 = L4 + 1 + SPLIT4;
+  localparam int L2 = C4 + 1;
+  localparam int C2 = L2 + 1 + SPLIT2;
+  localparam int MERGE = C2 + 1;
+  localparam int PREFIX = MERGE + 1;
+  localparam int STAGES = WIDE ? PREFIX + 4 : PREFIX + 3;
 
   localparam logic [2:0] SELECT_SUM = 3'd0;
   localparam logic [2:0] SELECT_ROTATE = 3'd1;
@@ -195,6 +203,22 @@ module tsd_dct_core #(
     return 14;
   endfunction
 
+  function automatic int rotation_stage(input int i);
+    if (i < 16) return 1;
+    if (i < 24) return L16 + 1;
+    if (i < 28) return L8 + 1;
+    if (i < 32) return L4 + 1;
+    return L2 + 1;
+  endfunction
+
+  function automatic bit rotation_split(input int i);
+    if (i < 16) return 1'b0;
+    if (i < 24) return SPLIT16;
+    if (i < 28) return SPLIT8;
+    if (i < 32) return SPLIT4;
+    return SPLIT2;
+  endfunction
+
   function automatic int rotation_width(input int i);
     if (i < 16) return HW;
     if (i < 24) return W1;
@@ -283,8 +307,11 @@ module tsd_dct_core #(
   // Each rotation is (x * c + round) >> shift, as wide as its stage. The rows of the constant's signed
   // digits meet in a tree of 3:2 compressors, and only the carry of the bits below the shift is formed;
   // the upper bits select between sums with and without a carry in. No carry chain is then longer than
-  // the shift, whatever adders synthesis picks.
+  // the shift, whatever adders synthesis picks. A split rotation registers the upper bits of the tree's two
+  // rows and the carry, and adds them in the next stage. A lane that does not rotate passes its value.
   logic signed [RW-1:0] rotation_in [ROTATIONS];
+  logic signed [RW-1:0] rotation_pass [ROTATIONS];
+  logic [ROTATIONS-1:0] rotation_take;
   logic [RW-1:0] rotation_out [ROTATIONS];
 
   for (genvar i = 0; i < ROTATIONS; i++) begin : g_rotation
@@ -354,13 +381,31 @@ module tsd_dct_core #(
       assign s = g_level[LEVELS-1].out[0];
       assign c = g_level[LEVELS-1].out[1];
       assign low = {1'b0, s[SHIFT-1:0]} + {1'b0, c[SHIFT-1:0]};
-      assign middle[0] = {1'b0, s[SHIFT+:MW]} + {1'b0, c[SHIFT+:MW]};
-      assign middle[1] = {1'b0, s[SHIFT+:MW]} + {1'b0, c[SHIFT+:MW]} + (MW+1)'(1);
-      assign top[0] = s[SHIFT+MW+:TW] + c[SHIFT+MW+:TW];
-      assign top[1] = s[SHIFT+MW+:TW] + c[SHIFT+MW+:TW] + TW'(1);
-      assign carry_mid = low[SHIFT] ? middle[1][MW] : middle[0][MW];
-      assign rotation_out[i] = RW'($signed({carry_mid ? top[1] : top[0],
-                                            low[SHIFT] ? middle[1][MW-1:0] : middle[0][MW-1:0]}));
+
+      if (rotation_split(i)) begin : g_split
+        logic [OW-1:0] s_q;
+        logic [OW-1:0] c_q;
+        logic carry_q;
+        logic [OW-1:0] sum;
+
+        always_ff @(posedge stage_gclk[rotation_stage(i)]) begin
+          s_q <= rotation_take[i] ? s[SHIFT+:OW] : OW'(rotation_pass[i]);
+          c_q <= rotation_take[i] ? c[SHIFT+:OW] : '0;
+          carry_q <= rotation_take[i] && low[SHIFT];
+        end
+
+        assign sum = s_q + c_q + OW'(carry_q);
+        assign rotation_out[i] = RW'($signed(sum));
+      end else begin : g_whole
+        assign middle[0] = {1'b0, s[SHIFT+:MW]} + {1'b0, c[SHIFT+:MW]};
+        assign middle[1] = {1'b0, s[SHIFT+:MW]} + {1'b0, c[SHIFT+:MW]} + (MW+1)'(1);
+        assign top[0] = s[SHIFT+MW+:TW] + c[SHIFT+MW+:TW];
+        assign top[1] = s[SHIFT+MW+:TW] + c[SHIFT+MW+:TW] + TW'(1);
+        assign carry_mid = low[SHIFT] ? middle[1][MW] : middle[0][MW];
+        assign rotation_out[i] = rotation_take[i] ? RW'($signed({carry_mid ? top[1] : top[0],
+                                                                 low[SHIFT] ? middle[1][MW-1:0] : middle[0][MW-1:0]}))
+                                                  : RW'(rotation_pass[i]);
+      end
     end
   end
 
@@ -414,9 +459,11 @@ module tsd_dct_core #(
     // outer rotation
     for (genvar n = 0; n < 16; n++) begin : g_current
       assign rotation_in[n] = RW'(front_q[n]);
+      assign rotation_pass[n] = RW'(front_q[n]) <<< LIFT;
+      assign rotation_take[n] = front_rotate_q;
 
       always_ff @(posedge stage_gclk[1]) begin
-        current_q[n] <= front_rotate_q ? HW'(rotation_out[n]) : HW'(front_q[n]) <<< LIFT;
+        current_q[n] <= HW'(rotation_out[n]);
       end
     end
 
@@ -452,6 +499,8 @@ module tsd_dct_core #(
 
     for (genvar n = 0; n < 16; n++) begin : g_unused
       assign rotation_in[n] = '0;
+      assign rotation_pass[n] = '0;
+      assign rotation_take[n] = 1'b0;
     end
 
     assign h_rotate = h;
@@ -494,9 +543,11 @@ module tsd_dct_core #(
 
   for (genvar n = 0; n < 8; n++) begin : g_l16
     assign rotation_in[16+n] = RW'(x16_q[n]);
+    assign rotation_pass[16+n] = RW'(x16_q[n]) <<< LIFT16;
+    assign rotation_take[16+n] = x16_rotate_q[n];
 
-    always_ff @(posedge stage_gclk[L16+1]) begin
-      c0_q[n] <= x16_rotate_q[n] ? W1'(rotation_out[16+n]) : W1'(x16_q[n]) <<< LIFT16;
+    always_ff @(posedge stage_gclk[C16]) begin
+      c0_q[n] <= W1'(rotation_out[16+n]);
     end
   end
 
@@ -524,11 +575,27 @@ module tsd_dct_core #(
   logic signed [W2-1:0] c1_q [8];
 
   for (genvar n = 0; n < 4; n++) begin : g_l8
-    assign rotation_in[24+n] = RW'(x8_q[4+n]);
+    logic signed [W2-1:0] even;
 
-    always_ff @(posedge stage_gclk[L8+1]) begin
-      c1_q[n] <= x8_q[n];
-      c1_q[4+n] <= c1_four_q[n] ? x8_q[4+n] : W2'(rotation_out[24+n]);
+    assign rotation_in[24+n] = RW'(x8_q[4+n]);
+    assign rotation_pass[24+n] = RW'(x8_q[4+n]);
+    assign rotation_take[24+n] = !c1_four_q[n];
+
+    if (SPLIT8) begin : g_late
+      logic signed [W2-1:0] even_q;
+
+      always_ff @(posedge stage_gclk[L8+1]) begin
+        even_q <= x8_q[n];
+      end
+
+      assign even = even_q;
+    end else begin : g_now
+      assign even = x8_q[n];
+    end
+
+    always_ff @(posedge stage_gclk[C8]) begin
+      c1_q[n] <= even;
+      c1_q[4+n] <= W2'(rotation_out[24+n]);
     end
   end
 
@@ -549,10 +616,26 @@ module tsd_dct_core #(
 
   for (genvar q = 0; q < 2; q++) begin : g_l4
     for (genvar n = 0; n < 2; n++) begin : g_lane
-      assign rotation_in[28+2*q+n] = RW'(x4_q[4*q+2+n]);
+      logic signed [W3-1:0] even;
 
-      always_ff @(posedge stage_gclk[L4+1]) begin
-        c2_q[4*q+n] <= x4_q[4*q+n];
+      assign rotation_in[28+2*q+n] = RW'(x4_q[4*q+2+n]);
+      assign rotation_pass[28+2*q+n] = '0;
+      assign rotation_take[28+2*q+n] = 1'b1;
+
+      if (SPLIT4) begin : g_late
+        logic signed [W3-1:0] even_q;
+
+        always_ff @(posedge stage_gclk[L4+1]) begin
+          even_q <= x4_q[4*q+n];
+        end
+
+        assign even = even_q;
+      end else begin : g_now
+        assign even = x4_q[4*q+n];
+      end
+
+      always_ff @(posedge stage_gclk[C4]) begin
+        c2_q[4*q+n] <= even;
         c2_q[4*q+2+n] <= W3'(rotation_out[28+2*q+n]);
       end
     end
@@ -575,17 +658,35 @@ module tsd_dct_core #(
   logic signed [DW-1:0] dc_q [2];
 
   for (genvar p = 0; p < 4; p++) begin : g_l2
-    assign rotation_in[32+p] = RW'(x2_diff_q[p]);
+    logic signed [W4-1:0] sum;
 
-    always_ff @(posedge stage_gclk[L2+1]) begin
-      c3_q[2*p] <= (p % 2 == 0) ? x2_sum_q[p] : (x2_sum_q[p] >>> 1);
+    assign rotation_in[32+p] = RW'(x2_diff_q[p]);
+    assign rotation_pass[32+p] = '0;
+    assign rotation_take[32+p] = 1'b1;
+
+    if (SPLIT2) begin : g_late
+      logic signed [W4-1:0] sum_q;
+
+      always_ff @(posedge stage_gclk[L2+1]) begin
+        sum_q <= (p % 2 == 0) ? x2_sum_q[p] : (x2_sum_q[p] >>> 1);
+      end
+
+      assign sum = sum_q;
+    end else begin : g_now
+      assign sum = (p % 2 == 0) ? x2_sum_q[p] : (x2_sum_q[p] >>> 1);
+    end
+
+    always_ff @(posedge stage_gclk[C2]) begin
+      c3_q[2*p] <= sum;
       c3_q[2*p+1] <= W4'(rotation_out[32+p]);
     end
 
     if (p % 2 == 0) begin : g_dc
       assign rotation_in[36+p/2] = RW'(x2_sum_q[p]);
+      assign rotation_pass[36+p/2] = '0;
+      assign rotation_take[36+p/2] = 1'b1;
 
-      always_ff @(posedge stage_gclk[L2+1]) begin
+      always_ff @(posedge stage_gclk[C2]) begin
         dc_q[p/2] <= DW'(rotation_out[36+p/2]);
       end
     end
