@@ -47,11 +47,13 @@ module tsd_dct_core #(
 
   // Each level has a butterfly stage and a rotation stage, and a split rotation takes one stage more. The
   // wide engine adds the outer butterfly and rotation in front and the level-32 merge before rounding.
+  localparam bit SPLIT_OUTER = 1'b1;
   localparam bit SPLIT16 = 1'b1;
   localparam bit SPLIT8 = 1'b1;
   localparam bit SPLIT4 = 1'b0;
   localparam bit SPLIT2 = 1'b1;
-  localparam int L16 = WIDE ? 2 : 0;
+  localparam int CURRENT = 1 + SPLIT_OUTER;
+  localparam int L16 = WIDE ? CURRENT + 1 : 0;
   localparam int C16 = L16 + 1 + SPLIT16;
   localparam int L8 = C16 + 1;
   localparam int C8 = L8 + 1 + SPLIT8;
@@ -212,7 +214,7 @@ module tsd_dct_core #(
   endfunction
 
   function automatic bit rotation_split(input int i);
-    if (i < 16) return 1'b0;
+    if (i < 16) return SPLIT_OUTER;
     if (i < 24) return SPLIT16;
     if (i < 28) return SPLIT8;
     if (i < 32) return SPLIT4;
@@ -428,6 +430,9 @@ module tsd_dct_core #(
     logic [1:0] current_held_q;
     logic [2:0] front_select_q;
     logic [2:0] current_select_q;
+    logic late_loads;
+    logic [1:0] late_held;
+    logic [2:0] late_select;
     logic held_gclk;
 
     // outer butterfly
@@ -462,21 +467,41 @@ module tsd_dct_core #(
       assign rotation_pass[n] = RW'(front_q[n]) <<< LIFT;
       assign rotation_take[n] = front_rotate_q;
 
-      always_ff @(posedge stage_gclk[1]) begin
+      always_ff @(posedge stage_gclk[CURRENT]) begin
         current_q[n] <= HW'(rotation_out[n]);
       end
     end
 
-    always_ff @(posedge stage_gclk[1]) begin
-      current_loads_q <= front_loads_q;
-      current_held_q <= front_held_q;
-      current_select_q <= front_select_q;
+    if (SPLIT_OUTER) begin : g_late
+      logic loads_q;
+      logic [1:0] sources_q;
+      logic [2:0] select_q;
+
+      always_ff @(posedge stage_gclk[1]) begin
+        loads_q <= front_loads_q;
+        sources_q <= front_held_q;
+        select_q <= front_select_q;
+      end
+
+      assign late_loads = loads_q;
+      assign late_held = sources_q;
+      assign late_select = select_q;
+    end else begin : g_now
+      assign late_loads = front_loads_q;
+      assign late_held = front_held_q;
+      assign late_select = front_select_q;
+    end
+
+    always_ff @(posedge stage_gclk[CURRENT]) begin
+      current_loads_q <= late_loads;
+      current_held_q <= late_held;
+      current_select_q <= late_select;
     end
 
     // the vector of a loading op is held as it enters level 16
     tsd_clock_gate u_gate (
       .clk(clk),
-      .en(advance && valid_q[1] && current_loads_q),
+      .en(advance && valid_q[CURRENT] && current_loads_q),
       .test_en(test_en),
       .gclk(held_gclk)
     );
@@ -692,6 +717,29 @@ module tsd_dct_core #(
     end
   end
 
+  // The sums of the back end are built by hand. Their rows meet in 3:2 compressors, and the two rows left
+  // are added in halves, the upper one chosen by the carry of the lower, so no carry chain is longer than
+  // half the word whatever adders synthesis picks. The increments of complemented terms come in as the
+  // free low bit of a carry row and as the carry into the lower half.
+  localparam int LOW = WB / 2;
+
+  function automatic logic [WB-1:0] halves_sum(input logic [WB-1:0] x, input logic [WB-1:0] y,
+                                               input logic carry);
+    logic [LOW:0] low;
+    logic [WB-LOW-1:0] high [2];
+    low = {1'b0, x[LOW-1:0]} + {1'b0, y[LOW-1:0]} + (LOW+1)'(carry);
+    high[0] = x[WB-1:LOW] + y[WB-1:LOW];
+    high[1] = x[WB-1:LOW] + y[WB-1:LOW] + (WB-LOW)'(1);
+    return {low[LOW] ? high[1] : high[0], low[LOW-1:0]};
+  endfunction
+
+  // sum row in [0], carry row in [1]
+  function automatic logic [1:0][WB-1:0] compress(input logic [WB-1:0] x, input logic [WB-1:0] y,
+                                                  input logic [WB-1:0] z, input logic carry);
+    compress[0] = x ^ y ^ z;
+    compress[1] = {(x[WB-2:0] & y[WB-2:0]) | (x[WB-2:0] & z[WB-2:0]) | (y[WB-2:0] & z[WB-2:0]), carry};
+  endfunction
+
   // Merges of levels 4 and 8, and the DC lanes. The running differences of the odd half are written out
   // per lane, so each lane is one sum of at most three terms.
   logic signed [W5-1:0] c4_q [8];
@@ -708,6 +756,9 @@ module tsd_dct_core #(
   always_comb begin
     logic signed [W5-1:0] x [8];
     logic signed [W5-1:0] half;
+    logic [WB-1:0] rows [3];
+    logic [1:0] ones;
+    logic [1:0][WB-1:0] pair;
     for (int k = 0; k < 8; k++) begin
       x[k] = W5'(c3_q[k]);
     end
@@ -716,11 +767,41 @@ module tsd_dct_core #(
     merged[0] = merge_dc_q[0] ? W5'(dc_q[0]) : x[0];
     merged[1] = merge_four_q[1] ? x[2] : half;
     merged[2] = merge_four_q[2] ? x[1] : x[2];
-    merged[3] = merge_four_q[3] ? x[3] - x[2] : x[6] - half;
     merged[4] = merge_dc_q[1] ? W5'(dc_q[1]) : merge_four_q[4] ? x[4] : x[1];
-    merged[5] = merge_four_q[5] ? x[6] : x[5] - x[6] + half;
-    merged[6] = merge_four_q[6] ? x[5] : x[3] - x[2];
-    merged[7] = merge_four_q[7] ? x[7] - x[6] : x[7] - x[5] - half;
+
+    for (int k = 3; k < 8; k++) begin
+      rows = '{default: '0};
+      ones = 2'b00;
+      case (k)
+        3: begin
+          rows[0] = merge_four_q[3] ? x[3] : x[6];
+          rows[1] = merge_four_q[3] ? ~x[2] : ~half;
+          ones = 2'b01;
+        end
+        5: begin
+          rows[0] = merge_four_q[5] ? x[6] : x[5];
+          rows[1] = merge_four_q[5] ? '0 : ~x[6];
+          rows[2] = merge_four_q[5] ? '0 : half;
+          ones = {1'b0, !merge_four_q[5]};
+        end
+        6: begin
+          rows[0] = merge_four_q[6] ? x[5] : x[3];
+          rows[1] = merge_four_q[6] ? '0 : ~x[2];
+          ones = {1'b0, !merge_four_q[6]};
+        end
+        7: begin
+          rows[0] = x[7];
+          rows[1] = merge_four_q[7] ? ~x[6] : ~x[5];
+          rows[2] = merge_four_q[7] ? '0 : ~half;
+          ones = {!merge_four_q[7], 1'b1};
+        end
+        default: ;
+      endcase
+      if (k != 4) begin
+        pair = compress(rows[0], rows[1], rows[2], ones[0]);
+        merged[k] = halves_sum(pair[0], pair[1], ones[1]);
+      end
+    end
   end
 
   always_ff @(posedge stage_gclk[MERGE]) begin
@@ -746,7 +827,8 @@ module tsd_dct_core #(
   for (genvar k = 0; k < 8; k++) begin : g_p2
     logic signed [WB-1:0] u [4];
     logic signed [WB-1:0] term [4];
-    logic [1:0] negated;
+    logic [1:0][WB-1:0] first;
+    logic [1:0][WB-1:0] second;
     logic signed [WB-1:0] next;
 
     // lanes k down to k-3, lane 0 halved
@@ -760,14 +842,15 @@ module tsd_dct_core #(
       end
     end
 
-    // A difference adds the complement of its term, and the missing ones come in as the last term.
+    // a difference adds the complement of its term
     always_comb begin
       term[0] = lane_pass_q[k] ? WB'(c4_q[k]) : u[0];
       term[2] = lane_pass_q[k] ? '0 : u[2];
       term[1] = (k < 1 || lane_pass_q[k] || lane_merge_q[k]) ? '0 : lane_odd_q[k] ? ~u[1] : u[1];
       term[3] = (k < 3 || lane_pass_q[k] || lane_merge_q[k]) ? '0 : lane_odd_q[k] ? ~u[3] : u[3];
-      negated = lane_odd_q[k] ? 2'(k >= 1) + 2'(k >= 3) : 2'd0;
-      next = term[0] + term[1] + term[2] + term[3] + WB'(negated);
+      first = compress(term[0], term[1], term[2], lane_odd_q[k] && k >= 1);
+      second = compress(first[0], first[1], term[3], lane_odd_q[k] && k >= 3);
+      next = halves_sum(second[0], second[1], 1'b0);
     end
 
     always_ff @(posedge stage_gclk[PREFIX]) begin

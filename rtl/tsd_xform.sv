@@ -959,8 +959,8 @@ module tsd_xform #(
   assign row_ready = (band_ip_q != band_wp_q) && issue_band.loaded == band_words(issue_band.t, issue_band.chroma);
 
   // A column may start once the beats ahead of it drain in about the time its results take to arrive.
-  // That time follows the engine's depth, 18 stages in the wide engine and 15 in the narrow one.
-  localparam int ENGINE_STAGES = WIDE ? 18 : 15;
+  // That time follows the engine's depth, 19 stages in the wide engine and 15 in the narrow one.
+  localparam int ENGINE_STAGES = WIDE ? 19 : 15;
 
   assign column_allowed = ({backlog_q, 1'b0} <= 7'(transform_steps(prep_head.t, 1'b1)) + 7'(ENGINE_STAGES + 10));
 
