@@ -8,8 +8,8 @@ module tsd_dct_core #(
   input  logic test_en,
 
   input  logic advance,
-  input  logic [HALF-1:0][13:0] a,
-  input  logic [HALF-1:0][13:0] b,
+  input  logic [HALF-1:0][15:0] a,
+  input  logic [HALF-1:0][15:0] b,
   input  logic [1:0] load,
   input  logic [1:0] source,
 
@@ -17,7 +17,7 @@ module tsd_dct_core #(
   input  logic [2:0] in_select,
   input  logic in_four,
   input  logic [2:0] in_role,
-  input  logic [1:0] in_shift,
+  input  logic [2:0] in_shift,
   input  logic [TAG_W-1:0] in_tag,
 
   output logic out_valid,
@@ -30,10 +30,12 @@ module tsd_dct_core #(
 
   // Each register holds the largest magnitude of its stage for any 9-bit residual, column pass included,
   // with the pass's four fraction bits. Prefix sums of the back end wrap inside WB, since only their final
-  // values must fit. The fraction bits of a pass input are zero, so the outer butterfly of the wide engine
-  // and level 16 of the narrow one drop them and lift their values as they leave.
+  // values must fit. A pass input comes with two of the four fraction bits (the row input is stored shifted
+  // by four, and the row result keeps two), and the other two are zero, so the outer butterfly of the wide
+  // engine and level 16 of the narrow one drop them and lift their values as they leave.
   localparam int FRACTION = 4;
-  localparam int HW = WIDE ? 20 : 14;
+  localparam int LIFT = 2;
+  localparam int HW = WIDE ? 20 : 16;
   localparam int W1 = WIDE ? 21 : 20;
   localparam int W2 = WIDE ? 22 : 21;
   localparam int W3 = WIDE ? 23 : 22;
@@ -41,17 +43,27 @@ module tsd_dct_core #(
   localparam int W5 = WIDE ? 24 : 22;
   localparam int WB = WIDE ? 24 : 22;
   localparam int DW = WIDE ? 22 : 21;
-  localparam int LIFT16 = WIDE ? 0 : FRACTION;
+  localparam int LIFT16 = WIDE ? 0 : LIFT;
 
-  // Each level has a butterfly stage and a rotation stage. The wide engine adds the outer butterfly and
-  // rotation in front and the level-32 merge before rounding.
-  localparam int L16 = WIDE ? 2 : 0;
-  localparam int L8 = L16 + 2;
-  localparam int L4 = L16 + 4;
-  localparam int L2 = L16 + 6;
-  localparam int MERGE = L16 + 8;
-  localparam int PREFIX = L16 + 9;
-  localparam int STAGES = WIDE ? L16 + 13 : L16 + 12;
+  // Each level has a butterfly stage and a rotation stage, and a split rotation takes one stage more. The
+  // wide engine adds the outer butterfly and rotation in front and the level-32 merge before rounding.
+  localparam bit SPLIT_OUTER = 1'b1;
+  localparam bit SPLIT16 = 1'b1;
+  localparam bit SPLIT8 = 1'b1;
+  localparam bit SPLIT4 = 1'b0;
+  localparam bit SPLIT2 = 1'b1;
+  localparam int CURRENT = 1 + SPLIT_OUTER;
+  localparam int L16 = WIDE ? CURRENT + 1 : 0;
+  localparam int C16 = L16 + 1 + SPLIT16;
+  localparam int L8 = C16 + 1;
+  localparam int C8 = L8 + 1 + SPLIT8;
+  localparam int L4 = C8 + 1;
+  localparam int C4 = L4 + 1 + SPLIT4;
+  localparam int L2 = C4 + 1;
+  localparam int C2 = L2 + 1 + SPLIT2;
+  localparam int MERGE = C2 + 1;
+  localparam int PREFIX = MERGE + 1;
+  localparam int STAGES = WIDE ? PREFIX + 4 : PREFIX + 3;
 
   localparam logic [2:0] SELECT_SUM = 3'd0;
   localparam logic [2:0] SELECT_ROTATE = 3'd1;
@@ -185,12 +197,28 @@ module tsd_dct_core #(
     return 11585;
   endfunction
 
-  // A rotation of an input without fraction bits shifts by four less, which lifts its result by four.
+  // A rotation of a pass input shifts by two less, which lifts its result by two.
   function automatic int rotation_shift(input int i);
-    if (i < 16) return 13 - FRACTION;
+    if (i < 16) return 13 - LIFT;
     if (i < 24) return 13 - LIFT16;
     if (i < 32) return 13;
     return 14;
+  endfunction
+
+  function automatic int rotation_stage(input int i);
+    if (i < 16) return 1;
+    if (i < 24) return L16 + 1;
+    if (i < 28) return L8 + 1;
+    if (i < 32) return L4 + 1;
+    return L2 + 1;
+  endfunction
+
+  function automatic bit rotation_split(input int i);
+    if (i < 16) return SPLIT_OUTER;
+    if (i < 24) return SPLIT16;
+    if (i < 28) return SPLIT8;
+    if (i < 32) return SPLIT4;
+    return SPLIT2;
   endfunction
 
   function automatic int rotation_width(input int i);
@@ -202,21 +230,26 @@ module tsd_dct_core #(
     return DW;
   endfunction
 
-  // Each shift rounds with its own increment, and the shift picks among the results, which keeps the shift's
-  // fan-out off the carry chain. The range test looks at the upper bits alone, which keeps a comparator off
-  // the rounding adder.
-  localparam int RB = WB - FRACTION + 2;
+  // The rounding shift is in_shift + 2: the row pass removes two of its four fraction bits and a_t more,
+  // the column pass all four and b_t more (in_shift = b_t + 2). The shift comes one-hot from a register of
+  // the stage before and is its own increment, so one adder serves every shift.
+  // The range test looks at the upper bits alone, which keeps a comparator off the rounding adder.
+  localparam int SHIFTS = 5;
+  localparam int LEAST_SHIFT = FRACTION - LIFT;
 
-  function automatic logic [15:0] round_clip(input logic signed [WB-1:0] v, input logic [1:0] shift);
-    logic signed [RB-1:0] rounded [3];
-    logic signed [RB-1:0] r;
-    rounded[0] = (RB'(v >>> (FRACTION - 1)) + RB'(1)) >>> 1;
-    rounded[1] = (RB'(v >>> FRACTION) + RB'(1)) >>> 1;
-    rounded[2] = (RB'(v >>> (FRACTION + 1)) + RB'(1)) >>> 1;
-    r = (shift == 2'd2) ? rounded[2] : (shift == 2'd1) ? rounded[1] : rounded[0];
-    if (!r[RB-1] && r[RB-2:15] != '0) begin
+  function automatic logic [15:0] round_clip(input logic signed [WB-1:0] v, input logic [SHIFTS-1:0] shift);
+    logic signed [WB:0] sum;
+    logic signed [WB:0] r;
+    sum = (WB+1)'(v) + (WB+1)'({shift, {(LEAST_SHIFT - 1){1'b0}}});
+    r = '0;
+    for (int k = 0; k < SHIFTS; k++) begin
+      if (shift[k]) begin
+        r = sum >>> (LEAST_SHIFT + k);
+      end
+    end
+    if (!r[WB] && r[WB-1:15] != '0) begin
       return 16'h7fff;
-    end else if (r[RB-1] && r[RB-2:15] != '1) begin
+    end else if (r[WB] && r[WB-1:15] != '1) begin
       return 16'h8000;
     end
     return r[15:0];
@@ -234,7 +267,7 @@ module tsd_dct_core #(
   typedef struct packed {
     logic four;
     roles_t role;
-    logic [1:0] shift;
+    logic [2:0] shift;
     logic [TAG_W-1:0] tag;
   } control_t;
 
@@ -276,8 +309,11 @@ module tsd_dct_core #(
   // Each rotation is (x * c + round) >> shift, as wide as its stage. The rows of the constant's signed
   // digits meet in a tree of 3:2 compressors, and only the carry of the bits below the shift is formed;
   // the upper bits select between sums with and without a carry in. No carry chain is then longer than
-  // the shift, whatever adders synthesis picks.
+  // the shift, whatever adders synthesis picks. A split rotation registers the upper bits of the tree's two
+  // rows and the carry, and adds them in the next stage. A lane that does not rotate passes its value.
   logic signed [RW-1:0] rotation_in [ROTATIONS];
+  logic signed [RW-1:0] rotation_pass [ROTATIONS];
+  logic [ROTATIONS-1:0] rotation_take;
   logic [RW-1:0] rotation_out [ROTATIONS];
 
   for (genvar i = 0; i < ROTATIONS; i++) begin : g_rotation
@@ -347,13 +383,31 @@ module tsd_dct_core #(
       assign s = g_level[LEVELS-1].out[0];
       assign c = g_level[LEVELS-1].out[1];
       assign low = {1'b0, s[SHIFT-1:0]} + {1'b0, c[SHIFT-1:0]};
-      assign middle[0] = {1'b0, s[SHIFT+:MW]} + {1'b0, c[SHIFT+:MW]};
-      assign middle[1] = {1'b0, s[SHIFT+:MW]} + {1'b0, c[SHIFT+:MW]} + (MW+1)'(1);
-      assign top[0] = s[SHIFT+MW+:TW] + c[SHIFT+MW+:TW];
-      assign top[1] = s[SHIFT+MW+:TW] + c[SHIFT+MW+:TW] + TW'(1);
-      assign carry_mid = low[SHIFT] ? middle[1][MW] : middle[0][MW];
-      assign rotation_out[i] = RW'($signed({carry_mid ? top[1] : top[0],
-                                            low[SHIFT] ? middle[1][MW-1:0] : middle[0][MW-1:0]}));
+
+      if (rotation_split(i)) begin : g_split
+        logic [OW-1:0] s_q;
+        logic [OW-1:0] c_q;
+        logic carry_q;
+        logic [OW-1:0] sum;
+
+        always_ff @(posedge stage_gclk[rotation_stage(i)]) begin
+          s_q <= rotation_take[i] ? s[SHIFT+:OW] : OW'(rotation_pass[i]);
+          c_q <= rotation_take[i] ? c[SHIFT+:OW] : '0;
+          carry_q <= rotation_take[i] && low[SHIFT];
+        end
+
+        assign sum = s_q + c_q + OW'(carry_q);
+        assign rotation_out[i] = RW'($signed(sum));
+      end else begin : g_whole
+        assign middle[0] = {1'b0, s[SHIFT+:MW]} + {1'b0, c[SHIFT+:MW]};
+        assign middle[1] = {1'b0, s[SHIFT+:MW]} + {1'b0, c[SHIFT+:MW]} + (MW+1)'(1);
+        assign top[0] = s[SHIFT+MW+:TW] + c[SHIFT+MW+:TW];
+        assign top[1] = s[SHIFT+MW+:TW] + c[SHIFT+MW+:TW] + TW'(1);
+        assign carry_mid = low[SHIFT] ? middle[1][MW] : middle[0][MW];
+        assign rotation_out[i] = rotation_take[i] ? RW'($signed({carry_mid ? top[1] : top[0],
+                                                                 low[SHIFT] ? middle[1][MW-1:0] : middle[0][MW-1:0]}))
+                                                  : RW'(rotation_pass[i]);
+      end
     end
   end
 
@@ -366,7 +420,7 @@ module tsd_dct_core #(
   logic [2:0] select;
 
   if (WIDE) begin : g_outer
-    logic signed [14:0] front_q [16];
+    logic signed [16:0] front_q [16];
     logic signed [HW-1:0] current_q [16];
     logic signed [HW-1:0] held_q [16];
     logic front_rotate_q;
@@ -376,15 +430,18 @@ module tsd_dct_core #(
     logic [1:0] current_held_q;
     logic [2:0] front_select_q;
     logic [2:0] current_select_q;
+    logic late_loads;
+    logic [1:0] late_held;
+    logic [2:0] late_select;
     logic held_gclk;
 
     // outer butterfly
     for (genvar n = 0; n < 16; n++) begin : g_front
-      logic signed [14:0] sum;
-      logic signed [14:0] diff;
+      logic signed [16:0] sum;
+      logic signed [16:0] diff;
 
-      assign sum = 15'($signed(a[n])) + 15'($signed(b[15-n]));
-      assign diff = 15'($signed(a[n])) - 15'($signed(b[15-n]));
+      assign sum = 17'($signed(a[n])) + 17'($signed(b[15-n]));
+      assign diff = 17'($signed(a[n])) - 17'($signed(b[15-n]));
 
       always_ff @(posedge stage_gclk[0]) begin
         if (load == LOAD_ROTATE) begin
@@ -392,7 +449,7 @@ module tsd_dct_core #(
         end else if (load == LOAD_SUM || source == SOURCE_OUTER) begin
           front_q[n] <= sum;
         end else begin
-          front_q[n] <= (source == SOURCE_B) ? 15'($signed(b[n])) : 15'($signed(a[n]));
+          front_q[n] <= (source == SOURCE_B) ? 17'($signed(b[n])) : 17'($signed(a[n]));
         end
       end
     end
@@ -407,22 +464,44 @@ module tsd_dct_core #(
     // outer rotation
     for (genvar n = 0; n < 16; n++) begin : g_current
       assign rotation_in[n] = RW'(front_q[n]);
+      assign rotation_pass[n] = RW'(front_q[n]) <<< LIFT;
+      assign rotation_take[n] = front_rotate_q;
 
-      always_ff @(posedge stage_gclk[1]) begin
-        current_q[n] <= front_rotate_q ? HW'(rotation_out[n]) : HW'(front_q[n]) <<< FRACTION;
+      always_ff @(posedge stage_gclk[CURRENT]) begin
+        current_q[n] <= HW'(rotation_out[n]);
       end
     end
 
-    always_ff @(posedge stage_gclk[1]) begin
-      current_loads_q <= front_loads_q;
-      current_held_q <= front_held_q;
-      current_select_q <= front_select_q;
+    if (SPLIT_OUTER) begin : g_late
+      logic loads_q;
+      logic [1:0] sources_q;
+      logic [2:0] select_q;
+
+      always_ff @(posedge stage_gclk[1]) begin
+        loads_q <= front_loads_q;
+        sources_q <= front_held_q;
+        select_q <= front_select_q;
+      end
+
+      assign late_loads = loads_q;
+      assign late_held = sources_q;
+      assign late_select = select_q;
+    end else begin : g_now
+      assign late_loads = front_loads_q;
+      assign late_held = front_held_q;
+      assign late_select = front_select_q;
+    end
+
+    always_ff @(posedge stage_gclk[CURRENT]) begin
+      current_loads_q <= late_loads;
+      current_held_q <= late_held;
+      current_select_q <= late_select;
     end
 
     // the vector of a loading op is held as it enters level 16
     tsd_clock_gate u_gate (
       .clk(clk),
-      .en(advance && valid_q[1] && current_loads_q),
+      .en(advance && valid_q[CURRENT] && current_loads_q),
       .test_en(test_en),
       .gclk(held_gclk)
     );
@@ -445,6 +524,8 @@ module tsd_dct_core #(
 
     for (genvar n = 0; n < 16; n++) begin : g_unused
       assign rotation_in[n] = '0;
+      assign rotation_pass[n] = '0;
+      assign rotation_take[n] = 1'b0;
     end
 
     assign h_rotate = h;
@@ -487,9 +568,11 @@ module tsd_dct_core #(
 
   for (genvar n = 0; n < 8; n++) begin : g_l16
     assign rotation_in[16+n] = RW'(x16_q[n]);
+    assign rotation_pass[16+n] = RW'(x16_q[n]) <<< LIFT16;
+    assign rotation_take[16+n] = x16_rotate_q[n];
 
-    always_ff @(posedge stage_gclk[L16+1]) begin
-      c0_q[n] <= x16_rotate_q[n] ? W1'(rotation_out[16+n]) : W1'(x16_q[n]) <<< LIFT16;
+    always_ff @(posedge stage_gclk[C16]) begin
+      c0_q[n] <= W1'(rotation_out[16+n]);
     end
   end
 
@@ -517,11 +600,27 @@ module tsd_dct_core #(
   logic signed [W2-1:0] c1_q [8];
 
   for (genvar n = 0; n < 4; n++) begin : g_l8
-    assign rotation_in[24+n] = RW'(x8_q[4+n]);
+    logic signed [W2-1:0] even;
 
-    always_ff @(posedge stage_gclk[L8+1]) begin
-      c1_q[n] <= x8_q[n];
-      c1_q[4+n] <= c1_four_q[n] ? x8_q[4+n] : W2'(rotation_out[24+n]);
+    assign rotation_in[24+n] = RW'(x8_q[4+n]);
+    assign rotation_pass[24+n] = RW'(x8_q[4+n]);
+    assign rotation_take[24+n] = !c1_four_q[n];
+
+    if (SPLIT8) begin : g_late
+      logic signed [W2-1:0] even_q;
+
+      always_ff @(posedge stage_gclk[L8+1]) begin
+        even_q <= x8_q[n];
+      end
+
+      assign even = even_q;
+    end else begin : g_now
+      assign even = x8_q[n];
+    end
+
+    always_ff @(posedge stage_gclk[C8]) begin
+      c1_q[n] <= even;
+      c1_q[4+n] <= W2'(rotation_out[24+n]);
     end
   end
 
@@ -542,10 +641,26 @@ module tsd_dct_core #(
 
   for (genvar q = 0; q < 2; q++) begin : g_l4
     for (genvar n = 0; n < 2; n++) begin : g_lane
-      assign rotation_in[28+2*q+n] = RW'(x4_q[4*q+2+n]);
+      logic signed [W3-1:0] even;
 
-      always_ff @(posedge stage_gclk[L4+1]) begin
-        c2_q[4*q+n] <= x4_q[4*q+n];
+      assign rotation_in[28+2*q+n] = RW'(x4_q[4*q+2+n]);
+      assign rotation_pass[28+2*q+n] = '0;
+      assign rotation_take[28+2*q+n] = 1'b1;
+
+      if (SPLIT4) begin : g_late
+        logic signed [W3-1:0] even_q;
+
+        always_ff @(posedge stage_gclk[L4+1]) begin
+          even_q <= x4_q[4*q+n];
+        end
+
+        assign even = even_q;
+      end else begin : g_now
+        assign even = x4_q[4*q+n];
+      end
+
+      always_ff @(posedge stage_gclk[C4]) begin
+        c2_q[4*q+n] <= even;
         c2_q[4*q+2+n] <= W3'(rotation_out[28+2*q+n]);
       end
     end
@@ -568,21 +683,62 @@ module tsd_dct_core #(
   logic signed [DW-1:0] dc_q [2];
 
   for (genvar p = 0; p < 4; p++) begin : g_l2
-    assign rotation_in[32+p] = RW'(x2_diff_q[p]);
+    logic signed [W4-1:0] sum;
 
-    always_ff @(posedge stage_gclk[L2+1]) begin
-      c3_q[2*p] <= (p % 2 == 0) ? x2_sum_q[p] : (x2_sum_q[p] >>> 1);
+    assign rotation_in[32+p] = RW'(x2_diff_q[p]);
+    assign rotation_pass[32+p] = '0;
+    assign rotation_take[32+p] = 1'b1;
+
+    if (SPLIT2) begin : g_late
+      logic signed [W4-1:0] sum_q;
+
+      always_ff @(posedge stage_gclk[L2+1]) begin
+        sum_q <= (p % 2 == 0) ? x2_sum_q[p] : (x2_sum_q[p] >>> 1);
+      end
+
+      assign sum = sum_q;
+    end else begin : g_now
+      assign sum = (p % 2 == 0) ? x2_sum_q[p] : (x2_sum_q[p] >>> 1);
+    end
+
+    always_ff @(posedge stage_gclk[C2]) begin
+      c3_q[2*p] <= sum;
       c3_q[2*p+1] <= W4'(rotation_out[32+p]);
     end
 
     if (p % 2 == 0) begin : g_dc
       assign rotation_in[36+p/2] = RW'(x2_sum_q[p]);
+      assign rotation_pass[36+p/2] = '0;
+      assign rotation_take[36+p/2] = 1'b1;
 
-      always_ff @(posedge stage_gclk[L2+1]) begin
+      always_ff @(posedge stage_gclk[C2]) begin
         dc_q[p/2] <= DW'(rotation_out[36+p/2]);
       end
     end
   end
+
+  // The sums of the back end are built by hand. Their rows meet in 3:2 compressors, and the two rows left
+  // are added in halves, the upper one chosen by the carry of the lower, so no carry chain is longer than
+  // half the word whatever adders synthesis picks. The increments of complemented terms come in as the
+  // free low bit of a carry row and as the carry into the lower half.
+  localparam int LOW = WB / 2;
+
+  function automatic logic [WB-1:0] halves_sum(input logic [WB-1:0] x, input logic [WB-1:0] y,
+                                               input logic carry);
+    logic [LOW:0] low;
+    logic [WB-LOW-1:0] high [2];
+    low = {1'b0, x[LOW-1:0]} + {1'b0, y[LOW-1:0]} + (LOW+1)'(carry);
+    high[0] = x[WB-1:LOW] + y[WB-1:LOW];
+    high[1] = x[WB-1:LOW] + y[WB-1:LOW] + (WB-LOW)'(1);
+    return {low[LOW] ? high[1] : high[0], low[LOW-1:0]};
+  endfunction
+
+  // sum row in [0], carry row in [1]
+  function automatic logic [1:0][WB-1:0] compress(input logic [WB-1:0] x, input logic [WB-1:0] y,
+                                                  input logic [WB-1:0] z, input logic carry);
+    compress[0] = x ^ y ^ z;
+    compress[1] = {(x[WB-2:0] & y[WB-2:0]) | (x[WB-2:0] & z[WB-2:0]) | (y[WB-2:0] & z[WB-2:0]), carry};
+  endfunction
 
   // Merges of levels 4 and 8, and the DC lanes. The running differences of the odd half are written out
   // per lane, so each lane is one sum of at most three terms.
@@ -600,6 +756,9 @@ module tsd_dct_core #(
   always_comb begin
     logic signed [W5-1:0] x [8];
     logic signed [W5-1:0] half;
+    logic [WB-1:0] rows [3];
+    logic [1:0] ones;
+    logic [1:0][WB-1:0] pair;
     for (int k = 0; k < 8; k++) begin
       x[k] = W5'(c3_q[k]);
     end
@@ -608,11 +767,41 @@ module tsd_dct_core #(
     merged[0] = merge_dc_q[0] ? W5'(dc_q[0]) : x[0];
     merged[1] = merge_four_q[1] ? x[2] : half;
     merged[2] = merge_four_q[2] ? x[1] : x[2];
-    merged[3] = merge_four_q[3] ? x[3] - x[2] : x[6] - half;
     merged[4] = merge_dc_q[1] ? W5'(dc_q[1]) : merge_four_q[4] ? x[4] : x[1];
-    merged[5] = merge_four_q[5] ? x[6] : x[5] - x[6] + half;
-    merged[6] = merge_four_q[6] ? x[5] : x[3] - x[2];
-    merged[7] = merge_four_q[7] ? x[7] - x[6] : x[7] - x[5] - half;
+
+    for (int k = 3; k < 8; k++) begin
+      rows = '{default: '0};
+      ones = 2'b00;
+      case (k)
+        3: begin
+          rows[0] = merge_four_q[3] ? x[3] : x[6];
+          rows[1] = merge_four_q[3] ? ~x[2] : ~half;
+          ones = 2'b01;
+        end
+        5: begin
+          rows[0] = merge_four_q[5] ? x[6] : x[5];
+          rows[1] = merge_four_q[5] ? '0 : ~x[6];
+          rows[2] = merge_four_q[5] ? '0 : half;
+          ones = {1'b0, !merge_four_q[5]};
+        end
+        6: begin
+          rows[0] = merge_four_q[6] ? x[5] : x[3];
+          rows[1] = merge_four_q[6] ? '0 : ~x[2];
+          ones = {1'b0, !merge_four_q[6]};
+        end
+        7: begin
+          rows[0] = x[7];
+          rows[1] = merge_four_q[7] ? ~x[6] : ~x[5];
+          rows[2] = merge_four_q[7] ? '0 : ~half;
+          ones = {!merge_four_q[7], 1'b1};
+        end
+        default: ;
+      endcase
+      if (k != 4) begin
+        pair = compress(rows[0], rows[1], rows[2], ones[0]);
+        merged[k] = halves_sum(pair[0], pair[1], ones[1]);
+      end
+    end
   end
 
   always_ff @(posedge stage_gclk[MERGE]) begin
@@ -638,7 +827,8 @@ module tsd_dct_core #(
   for (genvar k = 0; k < 8; k++) begin : g_p2
     logic signed [WB-1:0] u [4];
     logic signed [WB-1:0] term [4];
-    logic [1:0] negated;
+    logic [1:0][WB-1:0] first;
+    logic [1:0][WB-1:0] second;
     logic signed [WB-1:0] next;
 
     // lanes k down to k-3, lane 0 halved
@@ -652,14 +842,15 @@ module tsd_dct_core #(
       end
     end
 
-    // A difference adds the complement of its term, and the missing ones come in as the last term.
+    // a difference adds the complement of its term
     always_comb begin
       term[0] = lane_pass_q[k] ? WB'(c4_q[k]) : u[0];
       term[2] = lane_pass_q[k] ? '0 : u[2];
       term[1] = (k < 1 || lane_pass_q[k] || lane_merge_q[k]) ? '0 : lane_odd_q[k] ? ~u[1] : u[1];
       term[3] = (k < 3 || lane_pass_q[k] || lane_merge_q[k]) ? '0 : lane_odd_q[k] ? ~u[3] : u[3];
-      negated = lane_odd_q[k] ? 2'(k >= 1) + 2'(k >= 3) : 2'd0;
-      next = term[0] + term[1] + term[2] + term[3] + WB'(negated);
+      first = compress(term[0], term[1], term[2], lane_odd_q[k] && k >= 1);
+      second = compress(first[0], first[1], term[3], lane_odd_q[k] && k >= 3);
+      next = halves_sum(second[0], second[1], 1'b0);
     end
 
     always_ff @(posedge stage_gclk[PREFIX]) begin
@@ -722,9 +913,20 @@ module tsd_dct_core #(
     assign values = pf_q;
   end
 
+  // rounding
+  logic [7:0][SHIFTS-1:0] shift_q;
+
+  always_ff @(posedge stage_gclk[STAGES-2]) begin
+    for (int k = 0; k < 8; k++) begin
+      for (int j = 0; j < SHIFTS; j++) begin
+        shift_q[k][j] <= (control[STAGES-2].shift == 3'(j));
+      end
+    end
+  end
+
   always_ff @(posedge stage_gclk[STAGES-1]) begin
     for (int k = 0; k < 8; k++) begin
-      out_data[k] <= round_clip(values[k], control[STAGES-1].shift);
+      out_data[k] <= round_clip(values[k], shift_q[k]);
     end
   end
 
