@@ -362,7 +362,7 @@ Throughput
 
 At ``LANES`` = 6, lanes 0 and 1 walk candidate A's luma, lanes 2 and 3 candidate B's luma, lane 4 candidate A's chroma and lane 5 candidate B's chroma. At ``LANES`` = 4 there is one lane for each of the four groups. Each lane walks one position per cycle and switches transform blocks without an idle cycle. A superblock has 4,096 luma and 2,048 chroma positions for each candidate, so the lane bound is ``max(8192 / luma_lanes, 4096 / chroma_lanes)`` cycles per superblock: 2,048 at six lanes (8K60 at 1.0 GHz) and 4,096 at four (8K30). Five lanes would not balance the candidate groups and are not offered.
 
-The design is built with ``LANES`` = 4. The first synthesis at six lanes counted about 192,000 cells, far above the 50,000 estimated, and four lanes come nearest to that estimate. The unit therefore runs at the four-lane bound of 4,096 cycles a superblock. A 7680x4320 frame in whole superblocks is 120 x 68 = 8,160 superblocks, or 33,423,360 cycles at the lane bound, and each frame start adds the drain of the previous frame, the table rebuild and the refill of the pipes. In the bench run ``test=frames`` two superblocks across a frame start lie 12,938 cycles apart against 4,096 in steady flow (the rebuild takes 7,027), so a frame start costs about 8,850 cycles. One such stream therefore runs at 1.0 x 10^9 / 33,432,202 = 29.91 frames a second at 1.0 GHz, 0.3% short of 30. Each transform pipe, quantizer and scan reorder processes a superblock's 6,144 samples for its candidate in at most 3,400 cycles at every block size, so that the lanes remain the bottleneck.
+The design is built with ``LANES`` = 4. The first synthesis at six lanes counted about 192,000 cells, far above the 50,000 estimated, and four lanes come nearest to that estimate. The unit therefore runs at the four-lane bound of 4,096 cycles a superblock. A 7680x4320 frame in whole superblocks is 120 x 68 = 8,160 superblocks, or 33,423,360 cycles at the lane bound, and each frame start adds the drain of the previous frame, the table rebuild and the refill of the pipes. In the bench run ``test=frames`` two superblocks across a frame start lie 13,025 cycles apart against 4,096 in steady flow (the rebuild takes 7,033), so a frame start costs about 8,930 cycles. One such stream therefore runs at 1.0 x 10^9 / 33,432,289 = 29.91 frames a second at 1.0 GHz, 0.3% short of 30. Each transform pipe, quantizer and scan reorder processes a superblock's 6,144 samples for its candidate in at most 3,400 cycles at every block size, so that the lanes remain the bottleneck.
 
 The power-virus workload sets the memory exercise bit and keeps every lane busy with full-scale random residuals at the smallest quantizer steps (4), for at least six superblocks. The steady cycles per superblock, measured over the superblocks after the first, must lie within 0.4% of the lane bound.
 
