@@ -19,7 +19,7 @@ include tools/sim.mk
 include tools/targets.mk
 
 .PHONY: synth floorplan pdn place cts route eco gds views check-floorplan check-floorplan-bad check-targets check-targets-bad ir-early \
-	ir-maps picture readme-picture place-ci eqcheck FORCE
+	ir-maps picture readme-picture place-ci eqcheck hold-buffers FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYN_DIR)/hubli_tsd.v $(SYN_DIR)/cells_by_unit.txt
@@ -55,6 +55,10 @@ check-floorplan-bad:
 	@while read -r expected; do grep -qxF "FAIL $$expected" $(FLOW_DIR)/check_floorplan_bad.txt \
 		|| { echo "check-floorplan-bad: not reported: $$expected"; exit 1; }; done < $(BAD_FLOORPLAN)/expected.txt
 	@echo "check-floorplan-bad: all planted faults reported"
+
+# the hold buffers of the repair on the global routes, by the pin they protect
+hold-buffers: $(FLOW_DIR)/8_route_global.def flow/hold_buffers.py
+	python3 flow/hold_buffers.py $< $(LEFS) | tee $(FLOW_DIR)/8_hold_buffers.txt
 
 # targets that sign-off does not measure, on the routed design, the clock report and the drop analysis of a sign-off run
 CHECK_TARGETS = python3 flow/check_targets.py
