@@ -125,7 +125,8 @@ $(FLOW_DIR)/5_scan_stitch.sha256: $(FLOW_DIR)/4_place_global.odb flow/scan_stitc
 	$(call stamp,$@,$(filter-out FORCE,$^))
 $(FLOW_DIR)/6_place_detail.sha256: $(FLOW_DIR)/5_scan_stitch.odb flow/place_detail.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
-$(FLOW_DIR)/7_cts.sha256: $(FLOW_DIR)/6_place_detail.odb flow/cts.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
+$(FLOW_DIR)/7_cts.sha256: $(FLOW_DIR)/6_place_detail.odb flow/cts.tcl flow/scan_order.tcl flow/report.tcl \
+		$(STAGE_INPUTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 $(FLOW_DIR)/8_route_global.sha256: $(FLOW_DIR)/7_cts.odb flow/route_global.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
@@ -134,11 +135,13 @@ $(FLOW_DIR)/9_route_detail.sha256: $(FLOW_DIR)/8_route_global.odb flow/route_det
 $(FLOW_DIR)/10_eco.sha256: $(FLOW_DIR)/9_route_detail.odb flow/eco.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 
-# each stage also writes its DEF, the stitch its chain list and netlist, and the ECO the final views
+# each stage also writes its DEF, the stitch its chain list and netlist, the tree the chains in leaf order, and the
+# ECO the final views
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/10_eco.odb ;
 $(FLOW_DIR)/bumps.csv: $(FLOW_DIR)/2_pdn.odb ;
 $(FLOW_DIR)/chains.txt $(FLOW_DIR)/5_scan_stitch.v: $(FLOW_DIR)/5_scan_stitch.odb ;
+$(FLOW_DIR)/7_cts.chains: $(FLOW_DIR)/7_cts.odb ;
 
 $(FLOW_DIR)/bumps.toml: $(FLOW_DIR)/bumps.csv $(FLOW_DIR)/2_pdn.def flow/bumps.py
 	python3 flow/bumps.py $(FLOW_DIR)/bumps.csv $(FLOW_DIR)/2_pdn.def $(FLOW_DIR)

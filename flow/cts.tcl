@@ -167,8 +167,12 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
 set report [open $flow_dir/7_cts.rpt w]
 puts $report "clock gates and trunk buffers moved toward a bump row: $clock_cells_moved"
+puts $report [join $scan_order_summary \n]
 puts $report "after the tree"
 report_slack $report
 flush $report
