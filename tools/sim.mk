@@ -8,9 +8,9 @@ CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = $(foreach macro,$(MACROS),tb/models/$(macro).v)
 CELLS = python3 tb/netlist_cells.py --kit $(CELL_MODELS)
 
-# the routed netlist once there is one, else the stitched one
+# the routed netlist once there is one, else the stitched one; the clock tree stage puts the chains in leaf order
 LAYOUT_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/final.v) $(FLOW_DIR)/5_scan_stitch.v)
-SCAN_CHAINS ?= $(FLOW_DIR)/chains.txt
+SCAN_CHAINS ?= $(if $(filter $(FLOW_DIR)/5_scan_stitch.v,$(LAYOUT_NETLIST)),$(FLOW_DIR)/chains.txt,$(FLOW_DIR)/7_cts.chains)
 
 .PHONY: scan-shift scan-shift-bad reset-x reset-x-rtl reset-x-synth reset-x-layout reset-x-bad
 
