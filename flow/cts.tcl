@@ -162,6 +162,86 @@ foreach inst $macros {
     }
 }
 
+# Emit buffers. Each scan reorder copies its whole write buffer in one cycle, with no logic between, from the write
+# groups' gated clocks into the emit registers behind eight bank gates. A bank gate drives 512 registers through a
+# second level of leaves of about 40 each, so the emit registers were clocked up to 20 ps after the write groups at
+# the fast corner and the copy took 1,561 hold buffers in u_scan_a. The write-group gates of each leaf net therefore
+# take their clock through a shared delay, long enough that the copy keeps the hold repair's 10 ps margin and 5 ps
+# more for the routes. The write buffer feeds nothing else, and its own input has about 40 ps of hold to spare.
+set emit_slack 15.0
+set emit_buffer BUFx12f_ASAP7_75t_SL
+set emit_step 8.0
+set group_slack {}
+foreach pin [get_pins {u_scan_a.gen_bank*entry_q*/D u_scan_b.gen_bank*entry_q*/D}] {
+    set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm D]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(u_scan_[ab]\.gen_group\\\[\d+\\\])\.} [[$driver getInst] getName] -> group]} {
+        continue
+    }
+    set slack [get_property $pin slack_min]
+    if {![dict exists $group_slack $group] || $slack < [dict get $group_slack $group]} {
+        dict set group_slack $group $slack
+    }
+}
+
+set emit_leaves {}
+dict for {group slack} $group_slack {
+    set shift [expr {$emit_slack - $slack}]
+    if {$shift <= 0} continue
+    set gate [$block findInst $group.u_gate.u_cg]
+    set name [[[$gate findITerm CLK] getNet] getName]
+    if {![dict exists $emit_leaves $name]} {
+        dict set emit_leaves $name [list {} 0.0]
+    }
+    lassign [dict get $emit_leaves $name] gates most
+    lappend gates [$gate getName]
+    dict set emit_leaves $name [list $gates [expr {max($most, $shift)}]]
+}
+
+set emit_delays {}
+dict for {name entry} $emit_leaves {
+    lassign $entry gates shift
+    set start [get_property [get_pins [lindex $gates 0]/CLK] arrival_min_rise]
+    set xs {}
+    set ys {}
+    foreach gate $gates {
+        lassign [[$block findInst $gate] getLocation] x y
+        lappend xs [um $x]
+        lappend ys [um $y]
+    }
+    insert_buffer -buffer_cell $emit_buffer -load_pins [get_pins [lmap gate $gates { string cat $gate /CLK }]] \
+        -location [list [mean $xs] [mean $ys]] -buffer_name emit_delay -net_name emit_delay
+    set first [[[[[$block findInst [lindex $gates 0]] findITerm CLK] getNet] getFirstOutput] getInst]
+    dict set emit_delays $name [list $first [lindex $gates 0] [expr {$start + $shift}] [mean $xs] [mean $ys]]
+}
+
+# more delay buffers in front of the shared one until each leaf has its shift
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    dict for {name entry} $emit_delays {
+        lassign $entry first gate target x y
+        set error [expr {$target - [get_property [get_pins $gate/CLK] arrival_min_rise]}]
+        if {$error < $emit_step / 2} continue
+        for {set i 0} {$i < max(1, round($error / $emit_step))} {incr i} {
+            insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$first getName]/A] \
+                -location [list $x [expr {$y + 1.0}]] -buffer_name emit_delay -net_name emit_delay
+            set first [[[[$first findITerm A] getNet] getFirstOutput] getInst]
+        }
+        dict set emit_delays $name [list $first $gate $target $x $y]
+        incr changed
+    }
+    if {!$changed} break
+}
+set emit_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match emit_delay* [$inst getName]]} {
+        set_dont_touch [$inst getName]
+        incr emit_buffers
+    }
+}
+estimate_parasitics -placement
+
 # port budgets now count from the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -172,6 +252,7 @@ estimate_parasitics -placement
 
 set report [open $flow_dir/7_cts.rpt w]
 puts $report "clock gates and trunk buffers moved toward a bump row: $clock_cells_moved"
+puts $report "write-group leaves delayed for the emit buffers: [dict size $emit_delays], with $emit_buffers buffers"
 puts $report [join $scan_order_summary \n]
 puts $report "after the tree"
 report_slack $report
