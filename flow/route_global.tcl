@@ -81,6 +81,8 @@ for {set round 0} {$round < 2} {incr round} {
     set leaves {}
     set tree_nets {}
     dict for {name branch} $branches {
+        # the macro taps' delay chains are timed for their macro alone
+        if {[string match macro_clock* $name]} continue
         set net [$block findNet $name]
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
