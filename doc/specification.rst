@@ -429,7 +429,7 @@ Registers on the ``res_`` and ``dec_`` ports are placed at their pins and balanc
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree is built on the placed registers with the wire values of M5 and is routed on M5 to M7 to match. Its root stands at the ``clk`` pin and its upper levels along the upper bump row. After the tree is built, the clock gates and every tree buffer that drives no register are moved to within 12 um of the nearest bump row, and the leaf buffers stay by their registers. Each macro clock pin then hangs on a tap buffer of its own, fed from a branch that arrives about 60 ps ahead of the registers' mean, with delay buffers where no branch is early enough. The registers' arrivals spread further on the routes than on the tree's wire estimate, so after the first global route every port register more than 12 ps from the mean moves its clock pin to a nearby leaf that leaves it at the mean.
+The ``clk`` tree is built on the placed registers with the wire values of M5 and is routed on M5 to M7 to match. Its root stands at the ``clk`` pin and its upper levels along the upper bump row. After the tree is built, the clock gates and every tree buffer that drives no register are moved to within 12 um of the nearest bump row, and the leaf buffers stay by their registers. Each macro clock pin then hangs on a tap buffer of its own, fed from a branch that arrives about 60 ps ahead of the registers' mean, with delay buffers where no branch is early enough. In each scan reorder the emit registers copy the write buffer with no logic between them, so the write-group gates of each leaf take their clock through a shared delay that leaves the copy 15 ps of hold slack on the tree. The registers' arrivals spread further on the routes than on the tree's wire estimate, so after the first global route every port register more than 12 ps from the mean moves its clock pin to a nearby leaf that leaves it at the mean.
 
 Setup is repaired after the tree with the port budgets taken from the tree. Hold is repaired once, on the global routes, with 10 ps in hand, and the last setup and hold misses by an ECO on the extracted wires of the routed design. ``pclk`` has a tree of its own for the APB registers and synchronizers.
 
@@ -464,4 +464,4 @@ shift      both 10 ns              test_mode 1, scan_en 1
 bist       clk 1.0 ns, pclk 10 ns  test_mode 0, scan_en 0, BIST select 1
 =========  ======================  ==========================================
 
-Scan is mux-D with ASAP7 scan flops in 16 chains: 15 in ``clk`` and one in ``pclk``. Chains are stitched by location after the first placement, and no chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
+Scan is mux-D with ASAP7 scan flops in 16 chains: 15 in ``clk`` and one in ``pclk``. Chains are stitched by location after the first placement and put in clock-leaf order once the tree is built, so that consecutive flops share a leaf where they can. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.

@@ -19,8 +19,9 @@ the first shift at which its chain is full.
 
 In the last 24 shifts, every flop is also compared with the bit that its place in the chain list gives it. A chain
 list whose order differs from the netlist fails here even where the output is right. The chain lengths, the order
-and the flop names come from the chain list that the scan stitch writes, and ``tb/scan_taps.py`` turns it into
-taps on the flop outputs for the testbench.
+and the flop names come from the chain list of the netlist under test, which is the stitch's list for the stitched
+netlist and the clock tree stage's list, in leaf order, for the routed one. ``tb/scan_taps.py`` turns it into taps on
+the flop outputs for the testbench.
 
 A failing chain is reported with its number, the first shift at which the output was wrong, and the first flop
 that held a wrong value, by place and name.
