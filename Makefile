@@ -22,7 +22,7 @@ include tools/power.mk
 include tools/targets.mk
 
 .PHONY: synth floorplan pdn place cts route eco gds views check-floorplan check-floorplan-bad check-targets check-targets-bad ir-early \
-	ir-maps picture readme-picture place-ci equivalence FORCE
+	ir-maps picture readme-picture place-ci equivalence hold-buffers FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYN_DIR)/hubli_tsd.v $(SYN_DIR)/cells_by_unit.txt
@@ -58,6 +58,10 @@ check-floorplan-bad:
 	@while read -r expected; do grep -qxF "FAIL $$expected" $(FLOW_DIR)/check_floorplan_bad.txt \
 		|| { echo "check-floorplan-bad: not reported: $$expected"; exit 1; }; done < $(BAD_FLOORPLAN)/expected.txt
 	@echo "check-floorplan-bad: all planted faults reported"
+
+# the hold buffers of the repair on the global routes, by the pin they protect
+hold-buffers: $(FLOW_DIR)/8_route_global.def flow/hold_buffers.py
+	python3 flow/hold_buffers.py $< $(LEFS) | tee $(FLOW_DIR)/8_hold_buffers.txt
 
 # targets that sign-off does not measure, on the routed design, the clock report and the drop analysis of a sign-off run
 CHECK_TARGETS = python3 flow/check_targets.py
@@ -124,7 +128,8 @@ $(FLOW_DIR)/5_scan_stitch.sha256: $(FLOW_DIR)/4_place_global.odb flow/scan_stitc
 	$(call stamp,$@,$(filter-out FORCE,$^))
 $(FLOW_DIR)/6_place_detail.sha256: $(FLOW_DIR)/5_scan_stitch.odb flow/place_detail.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
-$(FLOW_DIR)/7_cts.sha256: $(FLOW_DIR)/6_place_detail.odb flow/cts.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
+$(FLOW_DIR)/7_cts.sha256: $(FLOW_DIR)/6_place_detail.odb flow/cts.tcl flow/scan_order.tcl flow/report.tcl \
+		$(STAGE_INPUTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 $(FLOW_DIR)/8_route_global.sha256: $(FLOW_DIR)/7_cts.odb flow/route_global.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
@@ -133,11 +138,13 @@ $(FLOW_DIR)/9_route_detail.sha256: $(FLOW_DIR)/8_route_global.odb flow/route_det
 $(FLOW_DIR)/10_eco.sha256: $(FLOW_DIR)/9_route_detail.odb flow/eco.tcl flow/report.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 
-# each stage also writes its DEF, the stitch its chain list and netlist, and the ECO the final views
+# each stage also writes its DEF, the stitch its chain list and netlist, the tree the chains in leaf order, and the
+# ECO the final views
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb ;
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/10_eco.odb ;
 $(FLOW_DIR)/bumps.csv: $(FLOW_DIR)/2_pdn.odb ;
 $(FLOW_DIR)/chains.txt $(FLOW_DIR)/5_scan_stitch.v: $(FLOW_DIR)/5_scan_stitch.odb ;
+$(FLOW_DIR)/7_cts.chains: $(FLOW_DIR)/7_cts.odb ;
 
 $(FLOW_DIR)/bumps.toml: $(FLOW_DIR)/bumps.csv $(FLOW_DIR)/2_pdn.def flow/bumps.py
 	python3 flow/bumps.py $(FLOW_DIR)/bumps.csv $(FLOW_DIR)/2_pdn.def $(FLOW_DIR)
