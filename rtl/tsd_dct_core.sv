@@ -385,12 +385,13 @@ module tsd_dct_core #(
       assign low = {1'b0, s[SHIFT-1:0]} + {1'b0, c[SHIFT-1:0]};
 
       if (rotation_split(i)) begin : g_split
+        localparam int STAGE = rotation_stage(i);
         logic [OW-1:0] s_q;
         logic [OW-1:0] c_q;
         logic carry_q;
         logic [OW-1:0] sum;
 
-        always_ff @(posedge stage_gclk[rotation_stage(i)]) begin
+        always_ff @(posedge stage_gclk[STAGE]) begin
           s_q <= rotation_take[i] ? s[SHIFT+:OW] : OW'(rotation_pass[i]);
           c_q <= rotation_take[i] ? c[SHIFT+:OW] : '0;
           carry_q <= rotation_take[i] && low[SHIFT];
