@@ -13,6 +13,147 @@ puts $report "routed, before the repair"
 report_slack $report
 flush $report
 
+# Macro clock taps, trimmed on the routed clock nets. The tree step sets them on estimated wires, and routing moved
+# the luma store bank C0 to 79 ps ahead of the registers (runs/008). Each round sizes the tap buffer and adds or
+# removes delay buffers ahead of it as the timer predicts, then routes the touched nets and extracts again.
+set macro_lead 60.0
+set lead_aim 5.0
+set delay_buffer BUFx2_ASAP7_75t_SL
+set delay_step 17.0
+set tap_sizes {BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+    BUFx8_ASAP7_75t_SL}
+set dbu [$block getDbUnitsPerMicron]
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+
+proc macro_lead {inst mean} {
+    expr {$mean - [get_property [get_pins [$inst getName]/clk] arrival_max_rise]}
+}
+
+# the tap buffer, then the delay buffers back to the tree
+proc tap_chain {inst} {
+    set chain {}
+    set net [[$inst findITerm clk] getNet]
+    while {[string match macro_clock* [$net getName]]} {
+        set driver [[$net getFirstOutput] getInst]
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $chain
+}
+
+# fill within 4 um and one row of a cell, to make room for its new neighbours and sizes
+proc clear_fill {inst} {
+    set reach [expr {4 * $::dbu}]
+    set box [$inst getBBox]
+    set row_height [[$inst getMaster] getHeight]
+    set x_low [expr {[$box xMin] - $reach}]
+    set x_high [expr {[$box xMax] + $reach}]
+    set y_low [expr {[$box yMin] - $row_height}]
+    set y_high [expr {[$box yMax] + $row_height}]
+    set cleared 0
+    foreach other [[ord::get_db_block] getInsts] {
+        if {[[$other getMaster] getType] ne "CORE_SPACER"} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMax] <= $x_low || [$other_box xMin] >= $x_high} continue
+        if {[$other_box yMax] <= $y_low || [$other_box yMin] >= $y_high} continue
+        odb::dbInst_destroy $other
+        incr cleared
+    }
+    return $cleared
+}
+
+set fill_cleared 0
+set taps_added 0
+set taps_removed 0
+set taps_sized 0
+for {set round 0} {$round < 3} {incr round} {
+    set mean [mean [dict values [clock_arrivals [clock_sinks] max]]]
+
+    # each macro off the aim gets the tap size and delay count whose predicted lead is nearest to it
+    set plans {}
+    foreach inst $macros {
+        set lead [macro_lead $inst $mean]
+        if {abs($lead - $macro_lead) <= $lead_aim} continue
+        set chain [tap_chain $inst]
+        set tap [lindex $chain 0]
+        set tap_name [$tap getName]
+        set size [[$tap getMaster] getName]
+        unset_dont_touch [get_cells $tap_name]
+        set best {}
+        foreach trial $tap_sizes {
+            replace_cell [get_cells $tap_name] $trial
+            set trial_lead [macro_lead $inst $mean]
+            for {set count [expr {1 - [llength $chain]}]} {$count <= 3} {incr count} {
+                set miss [expr {abs($trial_lead - $count * $delay_step - $macro_lead)}]
+                set cost [expr {$miss + ($trial ne $size ? 1.0 : 0.0) + 2.0 * abs($count)}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $trial $count] }
+            }
+        }
+        replace_cell [get_cells $tap_name] $size
+        set_dont_touch [get_cells $tap_name]
+        lassign $best cost trial count
+        if {$trial ne $size || $count != 0} { lappend plans [list $inst $trial $count] }
+    }
+    if {![llength $plans]} break
+
+    global_route -start_incremental
+    foreach plan $plans {
+        lassign $plan inst trial count
+        set chain [tap_chain $inst]
+        set tap [lindex $chain 0]
+        set tap_name [$tap getName]
+        foreach buffer $chain {
+            unset_dont_touch [get_cells [$buffer getName]]
+        }
+        incr fill_cleared [clear_fill $tap]
+        if {$trial ne [[$tap getMaster] getName]} {
+            replace_cell [get_cells $tap_name] $trial
+            incr taps_sized
+        }
+        lassign [$tap getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $tap_name/A] \
+                -location [list [um $x] [expr {[um $y] + 1.0}]] -buffer_name macro_clock_delay \
+                -net_name macro_clock_delay
+            incr taps_added
+        }
+        # delay buffers come out from the tree end, their loads going to the net ahead
+        for {set i 0} {$i < -$count} {incr i} {
+            set delay [lindex [tap_chain $inst] end]
+            set input_net [[$delay findITerm A] getNet]
+            set output_net [[$delay findITerm Y] getNet]
+            foreach load [$output_net getITerms] {
+                if {![$load isInputSignal]} continue
+                $load disconnect
+                $load connect $input_net
+            }
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $output_net
+            incr taps_removed
+        }
+        foreach buffer [tap_chain $inst] {
+            set_dont_touch [get_cells [$buffer getName]]
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $flow_dir/10_taps_drc.rpt
+    extract_parasitics -for_timing -ext_model_file $rules
+}
+
+set mean [mean [dict values [clock_arrivals [clock_sinks] max]]]
+set leads [lmap inst $macros { macro_lead $inst $mean }]
+puts $report [format "macro taps: %d delay buffers added, %d removed, %d tap buffers sized, %d fill cells cleared" \
+    $taps_added $taps_removed $taps_sized $fill_cleared]
+puts $report [format "macro leads %.1f to %.1f ps at the slow corner" [tcl::mathfunc::min {*}$leads] \
+    [tcl::mathfunc::max {*}$leads]]
+report_slack $report
+flush $report
+
 # The last misses are repaired on the extracted wires; each round routes its changes, fills the gaps again and
 # extracts again. Hold is mended only where it fails: the global-route repair kept 10 ps in hand everywhere else.
 set cells_before [llength [$block getInsts]]
