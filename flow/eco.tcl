@@ -144,22 +144,41 @@ for {set round 0} {$round < 3} {incr round} {
     detailed_route -output_drc $flow_dir/10_taps_drc.rpt
     extract_parasitics -for_timing -ext_model_file $rules
 }
+set tap_violations 0
+if {[file exists $flow_dir/10_taps_drc.rpt]} {
+    set drc [open $flow_dir/10_taps_drc.rpt]
+    while {[gets $drc line] >= 0} {
+        if {[string match "*violation type*" $line]} { incr tap_violations }
+    }
+    close $drc
+}
 
 set mean [mean [dict values [clock_arrivals [clock_sinks] max]]]
 set leads [lmap inst $macros { macro_lead $inst $mean }]
 puts $report [format "macro taps: %d delay buffers added, %d removed, %d tap buffers sized, %d fill cells cleared" \
     $taps_added $taps_removed $taps_sized $fill_cleared]
+puts $report "router violations after the taps: $tap_violations"
 puts $report [format "macro leads %.1f to %.1f ps at the slow corner" [tcl::mathfunc::min {*}$leads] \
     [tcl::mathfunc::max {*}$leads]]
 report_slack $report
 flush $report
 
+proc count_logic_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} { incr count }
+    }
+    return $count
+}
+
 # The last misses are repaired on the extracted wires; each round routes its changes, fills the gaps again and
-# extracts again. Hold is mended only where it fails: the global-route repair kept 10 ps in hand everywhere else.
-set cells_before [llength [$block getInsts]]
-repair_routed_timing -hold_margin 0.5 -hold_args {-hold_missed_only} -extract_args [list -ext_model_file $rules] \
-    -route_args [list -output_drc $flow_dir/10_eco_drc.rpt]
-puts $report "cells added by the repair: [expr {[llength [$block getInsts]] - $cells_before}]"
+# extracts again. Hold is padded to 10 ps at the ends below that, since sign-off's fast corner read 2.9 ps less
+# than this extraction (runs/008); ends above it keep what they have.
+set hold_margin 10.0
+set cells_before [count_logic_cells]
+repair_routed_timing -hold_margin $hold_margin -hold_args {-hold_missed_only} \
+    -extract_args [list -ext_model_file $rules] -route_args [list -output_drc $flow_dir/10_eco_drc.rpt]
+puts $report "cells added by the repair: [expr {[count_logic_cells] - $cells_before}]"
 
 set fill {}
 foreach vt {L R SL} {
