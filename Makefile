@@ -30,8 +30,10 @@ cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/9_route_detail.odb
 eco: $(FLOW_DIR)/10_eco.odb
 gds: $(FLOW_DIR)/final.gds
+VIEW_MODES = func shift bist
+MODE_CONSTRAINTS = $(addprefix constraints/,$(addsuffix .sdc,$(VIEW_MODES)) shift_ports.sdc)
 views: $(addprefix $(FLOW_DIR)/views/,hubli_tsd.gds hubli_tsd.v hubli_tsd.lef hubli_tsd_slow.lib hubli_tsd_fast.lib \
-	hubli_tsd.spef hubli_tsd.sdc)
+	hubli_tsd.spef $(addsuffix .sdc,$(addprefix hubli_tsd_,$(VIEW_MODES))))
 ir-early: $(FLOW_DIR)/ir_early.rpt $(FLOW_DIR)/ir_VDD.png $(FLOW_DIR)/ir_VSS.png
 picture: $(FLOW_DIR)/placed.png $(if $(wildcard $(FLOW_DIR)/final.def),$(FLOW_DIR)/routed.png)
 eqcheck: $(FLOW_DIR)/eqcheck/report.json
@@ -149,7 +151,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 		|| { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
 	@tail -n 3 $(FLOW_DIR)/gds.log
 
-# hand-off views of the routed block: GDS, netlist, LEF abstract, a Liberty model of each corner, SPEF and SDC
+# hand-off views of the routed block: GDS, netlist, LEF abstract, a Liberty model of each corner, SPEF and an SDC of
+# each mode
 $(FLOW_DIR)/views/hubli_tsd.gds: $(FLOW_DIR)/final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@
@@ -160,7 +163,8 @@ $(FLOW_DIR)/views/hubli_tsd_fast.lib: $(FLOW_DIR)/final.odb flow/views.tcl $(FLO
 	@mkdir -p $(dir $@)
 	$(call views,fast)
 $(FLOW_DIR)/views/hubli_tsd_slow.lib $(FLOW_DIR)/views/hubli_tsd.spef $(FLOW_DIR)/views/hubli_tsd.lef \
-		$(FLOW_DIR)/views/hubli_tsd.sdc &: $(FLOW_DIR)/final.odb flow/views.tcl $(FLOW_CONSTRAINTS) constraints/func.sdc
+		$(addprefix $(FLOW_DIR)/views/hubli_tsd_,$(addsuffix .sdc,$(VIEW_MODES))) &: $(FLOW_DIR)/final.odb flow/views.tcl \
+		$(FLOW_CONSTRAINTS) $(MODE_CONSTRAINTS)
 	@mkdir -p $(dir $@)
 	$(call views,slow)
 

@@ -36,7 +36,23 @@ Firmware sequence
 Views
 -----
 
-``make views`` writes the views for chip integration into ``build/flow/views``: the GDS, the netlist, a LEF abstract, a Liberty model for each corner, the SPEF and the SDC. Each Liberty model comes from a session with that corner alone, and the models leave the neighbours' driving cells out, so that the integrating design times its own drivers. The macros have a typical timing view only, so every figure that depends on them is an estimate.
+``make views`` writes the views for chip integration into ``build/flow/views``:
+
+=========================  ==============================================================
+file                       content
+=========================  ==============================================================
+``hubli_tsd.gds``          layout, with the memories as empty cells
+``hubli_tsd.v``            routed netlist without fill and decap cells
+``hubli_tsd.lef``          abstract
+``hubli_tsd_slow.lib``     timing model of the slow corner, functional mode
+``hubli_tsd_fast.lib``     timing model of the fast corner, functional mode
+``hubli_tsd.spef``         parasitics, which serve both corners
+``hubli_tsd_func.sdc``     constraints of the functional mode
+``hubli_tsd_shift.sdc``    constraints of scan shift (``test_mode`` and ``scan_en`` high)
+``hubli_tsd_bist.sdc``     constraints of the memory test
+=========================  ==============================================================
+
+Each Liberty model comes from a session with that corner's libraries alone, and the models and constraints leave the neighbours' driving cells out, so that the integrating design times its own drivers. The macros have a typical timing view only, so every figure that depends on them is an estimate.
 
 Test
 ----

@@ -35,9 +35,15 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name hubli_tsd_$corner -cell_name hubli_tsd $views_dir/hubli_tsd_$corner.lib
 
-# ASAP7 has one set of extraction rules, so one SPEF, LEF and SDC serve both corners
+# ASAP7 has one set of extraction rules, so one SPEF, LEF and set of SDC files serve both corners
 if {$corner eq "slow"} {
     write_spef $views_dir/hubli_tsd.spef
     write_abstract_lef -bloat_occupied_layers $views_dir/hubli_tsd.lef
-    write_sdc $views_dir/hubli_tsd.sdc
+
+    # an SDC for each mode, after the timing model, because the first set_mode drops the constraints read so far
+    foreach mode {func shift bist} {
+        set_mode $mode
+        read_sdc constraints/$mode.sdc
+        write_sdc $views_dir/hubli_tsd_$mode.sdc
+    }
 }
