@@ -429,9 +429,9 @@ Registers on the ``res_`` and ``dec_`` ports are placed at their pins and balanc
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` tree is built on the placed registers with the wire values of M5 and is routed on M5 to M7 to match. Its root stands at the ``clk`` pin and its upper levels along the upper bump row. After the tree is built, the clock gates and every tree buffer that drives no register are moved to within 12 um of the nearest bump row, and the leaf buffers stay by their registers. Each macro clock pin then hangs on a tap buffer of its own, fed from a branch that arrives about 60 ps ahead of the registers' mean, with delay buffers where no branch is early enough. The registers' arrivals spread further on the routes than on the tree's wire estimate, so after the first global route every port register more than 12 ps from the mean moves its clock pin to a nearby leaf that leaves it at the mean.
+The ``clk`` tree is built on the placed registers with the wire values of M5 and is routed on M5 to M7 to match. Its root stands at the ``clk`` pin and its upper levels along the upper bump row. After the tree is built, the clock gates and every tree buffer that drives no register are moved to within 12 um of the nearest bump row, and the leaf buffers stay by their registers. Each macro clock pin then hangs on a tap buffer of its own, fed from a branch that arrives about 60 ps ahead of the registers' mean, with delay buffers where no branch is early enough. The registers' arrivals spread further on the routes than on the tree's wire estimate, so after the first global route every port register more than 12 ps from the mean moves its clock pin to a nearby leaf that leaves it at the mean. The macro taps move with routing as well, and are trimmed on the extracted wires of the routed design: each tap buffer is sized, and delay buffers are added or removed ahead of it, until every macro clock pin leads the registers' mean by 60 ps within about 5 ps at the slow corner.
 
-Setup is repaired after the tree with the port budgets taken from the tree. Hold is repaired once, on the global routes, with 10 ps in hand, and the last setup and hold misses by an ECO on the extracted wires of the routed design. ``pclk`` has a tree of its own for the APB registers and synchronizers.
+Setup is repaired after the tree with the port budgets taken from the tree. Hold is repaired on the global routes with 10 ps in hand, and again on the extracted wires of the routed design, where every end under 10 ps is padded to it, because sign-off's fast corner reads a few picoseconds less than the flow's extraction. The same step repairs the last setup misses. ``pclk`` has a tree of its own for the APB registers and synchronizers.
 
 Power grid
 ~~~~~~~~~~
