@@ -88,6 +88,7 @@ for {set round 0} {$round < 3} {incr round} {
             replace_cell [get_cells $tap_name] $trial
             set trial_lead [macro_lead $inst $mean]
             for {set count [expr {1 - [llength $chain]}]} {$count <= 3} {incr count} {
+                # a new size must gain 1 ps and each delay buffer 2 ps
                 set miss [expr {abs($trial_lead - $count * $delay_step - $macro_lead)}]
                 set cost [expr {$miss + ($trial ne $size ? 1.0 : 0.0) + 2.0 * abs($count)}]
                 if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $trial $count] }
