@@ -14,4 +14,5 @@ no.  date        RTL                                     stage reached        WN
 006  2026-12-20  frozen RTL (a9cc626)                    floorplan            -         -         -          -         -      138,680   ``006-rtl-freeze.rst``
 007  2026-12-20  frozen RTL (a9cc626)                    whole sign-off       +0.0086   0         +0.0008    0         1,219  138,680   ``007-first-signoff.rst``
 008  2026-12-20  frozen RTL, grid and clock fixes        whole sign-off       +0.0198   0         +0.0016    0         0      138,680   ``008-second-signoff.rst``
+009  2026-12-20  frozen RTL, macro taps and hold margin  slack and clocks     +0.0198   0         +0.0087    0         -      138,680   ``009-macro-taps-and-hold.rst``
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================
