@@ -16,8 +16,8 @@ taps on the extracted wires before its repair. For each macro more than 5 ps off
 BUFx3 to BUFx8 is timed in place, and the size and number of BUFx2 delay buffers (about 17 ps each) whose predicted
 lead comes nearest to 60 ps are taken, with a small price on every change. The fill within 4 um and one row of the
 tap is cleared, the new buffers are legalized, and the touched nets are routed incrementally and extracted again.
-Two rounds were needed: the first sized seven tap buffers and added two delay buffers, and the second found nothing
-left to gain. The router left no violation. The stage refills gaps with filler cells only, so the 117 decap cells
+The first two rounds changed taps, seven tap buffers sized and two delay buffers added in all, and the third found
+nothing left to gain. The router left no violation. The stage refills gaps with filler cells only, so the 117 decap cells
 among the 202 fill cells cleared beside the taps are not replaced (144,484 of 144,601 remain).
 
 ======================================  ============  ============  =============================
