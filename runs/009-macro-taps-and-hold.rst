@@ -73,10 +73,13 @@ Sign-off's fast-corner hold rose from +1.6 to +8.7 ps, 1.4 ps under the flow's +
 pin of an entry register in ``u_scan_a``, fed from the register before it on its scan chain. The slow-corner setup slack stays
 at +19.8 ps.
 
-Both runs passed slack (54 of 54 items) and electrical (19 of 19)::
+Both runs passed slack (54 of 54 items) and electrical (19 of 19). The clocks group passed before the change; after
+it, its audit of the bist mode had not finished when this record was written, so clocks is unchecked on the new
+layout::
 
     before  PASS  slack        54 of 54 items passed, 1810 s
             PASS  electrical   19 of 19 items passed, 1802 s
+            PASS  clocks       24 of 24 items passed, 4345 s
     after   PASS  slack        54 of 54 items passed, 1542 s
             PASS  electrical   19 of 19 items passed, 1535 s
 
