@@ -15,4 +15,6 @@ no.  date        RTL                                     stage reached        WN
 007  2026-12-20  frozen RTL (a9cc626)                    whole sign-off       +0.0086   0         +0.0008    0         1,219  138,680   ``007-first-signoff.rst``
 008  2026-12-20  frozen RTL, grid and clock fixes        whole sign-off       +0.0198   0         +0.0016    0         0      138,680   ``008-second-signoff.rst``
 009  2026-12-20  frozen RTL, macro taps and hold margin  slack and clocks     +0.0198   0         +0.0087    0         -      138,680   ``009-macro-taps-and-hold.rst``
+010  2026-12-20  frozen RTL, chains by leaf, emit clock  detailed route       +0.0154   0         +0.0103    0         -      138,680   ``010-scan-order-and-emit-clock.rst``
+011  2026-12-20  transform fraction bits, commit bit     detailed route       +0.0131   0         +0.0077    0         -      148,900   ``011-transform-fraction-bits-and-commit-bit.rst``
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================
