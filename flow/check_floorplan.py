@@ -318,7 +318,7 @@ def main():
             for inst, pin in placed["nets"].get(net, []):
                 found.add((inst, pin))
                 if pin == "A" and inst in placed["components"] \
-                        and re.match(r"(BUF|INV|HB)", placed["components"][inst][0]):
+                        and re.match(r"(BUF|INV|CKINV|HB)", placed["components"][inst][0]):
                     todo.append(pin_net.get((inst, "Y")))
         return found
 
