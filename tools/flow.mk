@@ -82,3 +82,15 @@ define views
 	FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(FLOW_DIR)/views VIEW_CORNER=$(1) $(LAYPNR) -exit flow/views.tcl \
 		> $(FLOW_DIR)/views/$(1).log 2>&1 || { tail -n 20 $(FLOW_DIR)/views/$(1).log; exit 1; }
 endef
+
+# the Liberty models' stream-port timing against the flat block's, each corner in a session of its own
+$(FLOW_DIR)/views/port_timing_%.txt: $(FLOW_DIR)/final.odb flow/port_timing.tcl $(FLOW_CONSTRAINTS) constraints/func.sdc
+	@mkdir -p $(dir $@)
+	FLOW_DIR=$(FLOW_DIR) VIEW_CORNER=$* PORT_TIMING=$@ $(LAYPNR) -exit flow/port_timing.tcl \
+		> $(FLOW_DIR)/views/port_timing_$*.log 2>&1 || { tail -n 20 $(FLOW_DIR)/views/port_timing_$*.log; exit 1; }
+
+$(FLOW_DIR)/views/port_timing.txt: $(FLOW_DIR)/views/hubli_tsd_slow.lib $(FLOW_DIR)/views/hubli_tsd_fast.lib \
+		$(FLOW_DIR)/views/port_timing_slow.txt $(FLOW_DIR)/views/port_timing_fast.txt flow/port_timing.py
+	python3 flow/port_timing.py $(FLOW_DIR)/views $(FLOW_DIR)/views/port_timing_slow.txt \
+		$(FLOW_DIR)/views/port_timing_fast.txt > $@
+	@cat $@
