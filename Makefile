@@ -22,7 +22,7 @@ include tools/power.mk
 include tools/targets.mk
 
 .PHONY: synth floorplan pdn place cts route eco gds views check-floorplan check-floorplan-bad check-targets check-targets-bad ir-early \
-	ir-maps picture readme-picture place-ci equivalence hold-buffers FORCE
+	ir-maps picture readme-picture place-ci equivalence hold-buffers port-timing FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYN_DIR)/hubli_tsd.v $(SYN_DIR)/cells_by_unit.txt
@@ -37,6 +37,8 @@ VIEW_MODES = func shift bist
 MODE_CONSTRAINTS = $(addprefix constraints/,$(addsuffix .sdc,$(VIEW_MODES)) shift_ports.sdc)
 views: $(addprefix $(FLOW_DIR)/views/,hubli_tsd.gds hubli_tsd.v hubli_tsd.lef hubli_tsd_slow.lib hubli_tsd_fast.lib \
 	hubli_tsd.spef $(addsuffix .sdc,$(addprefix hubli_tsd_,$(VIEW_MODES))))
+# stream-port timing of the Liberty models against the flat block
+port-timing: $(FLOW_DIR)/views/port_timing.txt
 ir-early: $(FLOW_DIR)/ir_early.rpt $(FLOW_DIR)/ir_VDD.png $(FLOW_DIR)/ir_VSS.png
 picture: $(FLOW_DIR)/placed.png $(if $(wildcard $(FLOW_DIR)/final.def),$(FLOW_DIR)/routed.png)
 equivalence: $(FLOW_DIR)/equivalence/report.json
