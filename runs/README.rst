@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. ``signoff.csv`` holds the figures of the last whole sign-off run (``runs/007``), written by the sign-off command. Slack is at the slow corner (setup) and the fast corner (hold), in ns; cells are those of the synthesized netlist. A dash is a figure that the run did not reach.
+One row for each run that decided something. ``signoff.csv`` holds the figures of the last recorded whole sign-off run (``runs/012``), written by the sign-off command. Slack is at the slow corner (setup) and the fast corner (hold), in ns; cells are those of the synthesized netlist. A dash is a figure that the run did not reach.
 
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================
 no.  date        RTL                                     stage reached        WNS       TNS       hold WNS   overflow  DRC    cells     record
@@ -17,4 +17,5 @@ no.  date        RTL                                     stage reached        WN
 009  2026-12-20  frozen RTL, macro taps and hold margin  slack and clocks     +0.0198   0         +0.0087    0         -      138,680   ``009-macro-taps-and-hold.rst``
 010  2026-12-20  frozen RTL, chains by leaf, emit clock  detailed route       +0.0154   0         +0.0103    0         -      138,680   ``010-scan-order-and-emit-clock.rst``
 011  2026-12-20  transform fraction bits, commit bit     detailed route       +0.0131   0         +0.0077    0         -      148,900   ``011-transform-fraction-bits-and-commit-bit.rst``
+012  2026-12-21  changed RTL (518b05a), clean build      whole sign-off       +0.0182   0         +0.0088    0         0      148,900   ``012-signoff-pass.rst``
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================
