@@ -1,28 +1,102 @@
 Integration notes
 =================
 
-This note is for the team that places ``hubli_tsd`` in an encoder core. The specification gives the behaviour, and the interface document gives the ports and registers.
+``hubli_tsd`` is the transform-size and skip decision unit of one encoder core. It is a flat hardened block in ASAP7 that abuts motion compensation on its north edge and the entropy coder on its south edge. This note is the reference for the team that places it. The specification gives the behaviour, and the interface document gives the ports and registers. Figures marked as estimates rest on the memories' typical-only timing view.
 
-Placement and supply
---------------------
+Outline and pins
+----------------
 
-The block is a strip of 594.810 x 152.010 um, fixed at RTL freeze, that abuts motion compensation on its north edge and the entropy coder on its south edge. The residual pins are in the middle of the north edge and the decision pins in the middle of the south edge. APB, clocks, resets and test pins are on the west edge.
+The die is 594.810 x 152.010 um with the core 2.160 um inside it on each side, fixed at RTL freeze. The 12 memories stand in one row against the south edge, and the standard cells fill the band above them and the channels between them. Signals use M1 to M7, and M8 and M9 carry only the supply.
 
-Power enters only from the bumps above the block, on the chip's 50 um pitch of each supply, in two rows centred on the strip at y = 51.005 and 101.005 um from the block's south edge. VDD bump columns stand at x = 22.405 + 50k um (k = 0 to 11) and VSS columns 25 um east of them (k = 0 to 10). The block's M9 straps run north to south under the bump columns, and the 14 um landing of each bump must fall on them. The block's own static drop budget is 2.4% of the supply at power-virus power, 1.6% at clock buffers and clock gates. In a hierarchy the chip's own grid drop adds to these figures, so the levels share the limit.
+Pins stand on the die's edge, on M5 on the north and south edges and on M4 on the west edge. Each is a 0.084 um long, 0.024 um wide shape that reaches the edge. The table gives each port's place along its edge, measured from the die's west edge (north and south) or south edge (west). It is printed by ``flow/pin_table.py`` from the routed DEF of ``runs/012``, and the LEF abstract has the exact shape of every pin.
+
+=====  ===========  ====  =========  =====  ============================
+edge   port         bits  direction  layer  position along the edge (um)
+=====  ===========  ====  =========  =====  ============================
+north  res_data     128   input      M5     317.004 to 393.420
+north  res_valid    1     input      M5     338.028
+north  res_ready    1     output     M5     338.124
+north  res_header   1     input      M5     338.412
+west   scan_in      16    input      M4     0.780 to 150.732
+west   apb_pwdata   32    input      M4     22.860 to 36.780
+west   scan_out     16    output     M4     54.540 to 57.036
+west   apb_paddr    12    input      M4     60.684 to 151.212
+west   apb_pwrite   1     input      M4     61.452
+west   apb_prdata   32    output     M4     62.604 to 68.748
+west   apb_pslverr  1     output     M4     63.756
+west   apb_penable  1     input      M4     63.948
+west   apb_psel     1     input      M4     64.044
+west   apb_pready   1     output     M4     64.332
+west   presetn      1     input      M4     69.996
+west   test_mode    1     input      M4     70.380
+west   rst_n        1     input      M4     70.764
+west   pclk         1     input      M4     77.676
+west   apb_pstrb    4     input      M4     88.236 to 97.260
+west   scan_en      1     input      M4     100.812
+west   clk          1     input      M4     101.004
+west   apb_pprot    3     input      M4     150.828 to 151.020
+south  dec_data     64    output     M5     350.220 to 356.268
+south  dec_ready    1     input      M5     356.364
+south  dec_valid    1     output     M5     356.460
+=====  ===========  ====  =========  =====  ============================
+
+Supply
+------
+
+Power enters only from the bumps above the block, on the chip's 50 um pitch for each supply, in two rows centred on the strip at y = 51.005 and 101.005 um from the block's south edge. VDD bump columns stand at x = 22.405 + 50k um (k = 0 to 11) and VSS columns 25 um east of them (k = 0 to 10), so each row has 23 bumps and the block 46. The block's M9 straps run north to south under the bump columns and are widened under each 14 um landing, and each rail's current enters its M9 straps within 7 um of the bump centre (the sign-off configuration lists these feed points, 16 for each bump). M8 straps run east to west and carry the current along the strip. Below them M5 straps tie the cell rails every 5.4 um for each rail, through via stacks of four cut rows to M8, and the memories take their M4 supply pins from M5 straps over them.
+
+The specification allows 3% of static drop at 1.25 times the power-virus power, which is 2.4% at the power-virus power itself, and 1.6% at every clock buffer and clock gate. These are the block's own shares. The chip's grid above the bumps adds its drop to them, so the chip budget counts both levels.
+
+======================================  ===============  ===============  ===============
+figure (``runs/012``)                   VDD              VSS              limit
+======================================  ===============  ===============  ===============
+worst static drop, power-virus power    7.63 mV, 1.09%   10.29 mV, 1.47%  16.8 mV, 2.4%
+worst drop at a clock buffer or gate    7.51 mV, 1.07%   7.69 mV, 1.10%   11.2 mV, 1.6%
+======================================  ===============  ===============  ===============
+
+The drop was computed at sign-off's power-virus power of 146.8 mW, which counts the memories' Liberty power and the specification's memory figures both (see Power), so it is high. The worst VDD point lies at the south edge in the pin channel between the transpose buffer XA and the residual buffer R0, and the worst VSS point at the snapshot memory at the west end.
 
 Clocks and timing
 -----------------
 
-``clk`` is the core clock (1.0 GHz at the slow corner) and ``pclk`` the APB clock (100 MHz), asynchronous to each other. The port budgets assume the neighbours abut: residual inputs arrive 380 ps after the clock, decision outputs are needed 400 ps before the next one, and APB has 5 ns each way. Every APB output comes from a register.
+``clk`` is the core clock (1.0 GHz at the slow corner) and ``pclk`` the APB clock (100 MHz), asynchronous to each other. Both enter on the west edge. The port budgets assume that the neighbours abut: residual inputs arrive 380 ps after the clock edge, decision outputs are needed 400 ps before the next edge, ``dec_ready`` is an input with 380 ps and ``res_ready`` an output with 400 ps, and APB has 5 ns each way. Every stream and APB output is driven from a register next to its pin, and every stream input goes to a register next to its pin.
 
-Both resets may be asserted and released asynchronously and independently. They are synchronized inside. In scan test, ``test_mode`` routes the reset pins straight to the logic.
+The neighbours budget against the clock's arrival at these port registers. The table gives the insertion delay from the ``clk`` pin at each corner, from the routed design with extracted parasitics (``runs/012``).
+
+=======  =========================  ============================  =========================
+corner   ``clk`` at port registers  port registers from the mean  ``pclk`` at APB registers
+=======  =========================  ============================  =========================
+slow     386.3 ps                   within 40.6 ps                162.7 ps
+typical  303.8 ps                   within 27.0 ps                129.0 ps
+fast     261.2 ps                   within 19.4 ps                111.7 ps
+=======  =========================  ============================  =========================
+
+These are sign-off's figures over the 218 registers that it takes as the ``clk`` ports' registers. Over all registers the ``clk`` tree's insertion is 391.7 to 476.2 ps at the slow corner (mean 416.9 ps) and 223.5 to 275.3 ps at the fast corner (mean 242.2 ps), a skew of 84.5 and 51.8 ps.
+
+The memories' clock pins are tapped about 60 ps ahead of their registers, which meets hold at the memory inputs without buffers. The Liberty models carry the port timing for the integrating design (see Views).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both may be asserted and released asynchronously and independently, and each passes a three-stage synchronizer on both edges inside the block.
+
+================  ===========================================================================================
+event             effect
+================  ===========================================================================================
+``rst_n`` low     from the third ``clk`` edge, ``res_ready`` and ``dec_valid`` are low and every block in the unit is discarded; the active settings return to zero; ``COMMIT`` and the other APB registers keep their values
+``rst_n`` high    ``res_ready`` can rise from the fourth ``clk`` edge; the next superblock start is a frame start, which waits for ``COMMIT``
+``presetn`` low   ``apb_pready`` is low, and the APB registers, ``COMMIT`` included, return to their reset values; the core runs on with its active settings
+``presetn`` high  accesses complete again from the fourth ``pclk`` edge
+================  ===========================================================================================
+
+After power-up both resets are asserted together for at least four cycles of the slower clock. ``STATUS`` bit 5 shows whether the core is in reset, and an APB access to the snapshot or the memory test completes with ``apb_pslverr`` while it is. In scan test (``test_mode`` high) the reset pins drive the logic directly.
 
 Stream use
 ----------
 
 - Every superblock begins with a superblock start beat that carries the contexts along its top edge. They come from the edge beat that the unit sent for the superblock above. The first row of a frame uses zeros.
 - Intra blocks that another unit codes are sent as context-only headers in their place in the coding order, so that the contexts of the following inter blocks are right.
-- The first superblock of each frame (``first_of_frame``) is held until the previous frame has left the unit. The unit then copies the segment settings written since the last frame start and rebuilds its cost tables from the snapshot, which takes about 7,000 cycles.
+- The first superblock of each frame (``first_of_frame``) is held until the previous frame has left the unit and firmware has set ``COMMIT``. The unit then copies the segment settings and rebuilds its cost tables from the snapshot, which takes 7,027 cycles. Across a frame start, two superblocks lie about 12,900 cycles apart against 4,096 in steady flow.
 - The last block of a frame sets ``last_of_frame``. Between frames, with the unit idle, the memory test may be started.
 
 Firmware sequence
@@ -31,7 +105,27 @@ Firmware sequence
 1. After reset, write the snapshot (64 words, slices 0 to 7 each) and the eight segments, then write 1 to ``COMMIT``.
 2. Start the frame. The frame start waits for ``COMMIT`` and clears it once the settings are copied and the tables rebuilt.
 3. For each later frame, wait until ``COMMIT`` reads 0, write the new snapshot and segment values, and write 1 to ``COMMIT``. A write that completes with ``apb_pslverr`` was refused because the bit was still set, and must be repeated once it reads 0. After a core reset, write 1 to ``COMMIT`` again if it reads 0.
-4. To run the memory test, wait for ``STATUS`` to show the unit idle and no frame open, write ``BIST_START``, and poll ``BIST_RESULT`` until done. The test leaves every memory at zero, so write the snapshot again before the next frame.
+4. To run the memory test, wait for ``STATUS`` to show the unit idle and no frame open, write ``BIST_START``, and poll ``BIST_RESULT`` until done. Bits 13 to 0 give a fail flag for each memory (0 and 1 the residual buffers, 2 to 4 the coefficient store banks, 5 and 6 the transpose buffers, 7 the snapshot, 8 to 11 the tables of lanes 0 to 3). The test leaves every memory at zero, so write the snapshot again and set ``COMMIT`` before the next frame.
+5. For power measurement only, ``CTRL`` bit 0 (memory exercise) makes every memory read its last address on each otherwise idle cycle. It changes no result and raises the memories' power to their every-cycle figure. It is off after an APB reset.
+
+Scan
+----
+
+Scan is mux-D in 16 chains, shifted at 100 MHz with ``test_mode`` and ``scan_en`` high. Chain c runs from ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``pclk``. The flops of a chain follow the clock tree's leaves, and no chain ends on a synchronizer's first stage. The kit's scan flop has only an inverted output, so a chain of odd length inverts.
+
+======  ========  ================  ================  =================
+chains  clock     flops per chain   input             output
+======  ========  ================  ================  =================
+0-14    ``clk``   2,797 to 2,844    ``scan_in[c]``    ``scan_out[c]``
+15      ``pclk``  1,024             ``scan_in[15]``   ``scan_out[15]``
+======  ========  ================  ================  =================
+
+Clock gates take ``scan_en`` on their test enable. ``make scan-shift`` simulates a shift through every chain of the routed netlist.
+
+Power
+-----
+
+Sign-off's power-virus power is 146.8 mW over the workload's steady window (19,101 to 43,582 ns of the bench run ``test=workload``): 97.2 mW of memories, 24.2 mW of sequential cells, 11.9 mW of logic and 13.5 mW of clock (``runs/012``). The memory figure adds the specification's 7 mW for each 256x256 memory and 4 mW for each other to the memories' own Liberty power of 34.3 mW, so the memories are counted twice and the total is high by about 34 mW. Without that double count the power-virus power is about 113 mW. ``make power-virus`` writes the activity of that window on the routed netlist (``build/flow/power_virus.saif``) and its power at the typical corner from the Liberty views alone, 84.2 mW with 34.3 mW of memories. These figures are estimates, because the memories have a typical view only and glitches are not counted.
 
 Views
 -----
@@ -54,7 +148,14 @@ file                       content
 
 Each Liberty model comes from a session with that corner's libraries alone, and the models and constraints leave the neighbours' driving cells out, so that the integrating design times its own drivers. The macros have a typical timing view only, so every figure that depends on them is an estimate.
 
-Test
-----
+``make port-timing`` times the stream ports of the flat block at each corner and compares them with the models. On the layout of ``runs/012`` the setup and hold of every stream input agree within 0.1 ps. The outputs do not: the models carry one clock-to-output delay without the 5% OCV derate, and the flat block's late clock-to-output is 33 to 38 ps (slow) and 21 to 22 ps (fast) above it, its early one 55 to 62 ps (slow) and 33 to 38 ps (fast) below it. Time hold at the neighbours' registers on the flat netlist and SPEF, not on the models.
 
-Scan is mux-D in 16 chains, 15 on ``clk`` and one on ``pclk`` (bit 15 of ``scan_in`` and ``scan_out``), shifted at 100 MHz with ``test_mode`` and ``scan_en`` high. The memories are tested by the built-in March C- controller from APB.
+Open items
+----------
+
+- The Liberty models' output arcs, as described under Views.
+- Edge blocks of the transform at 16 and 32 points differ from an exact DCT-II by up to 3.2, which comes from the 14-bit VP9 constants (specification, Transform). Decisions are bit-exact to the specification.
+- One mutant of the quantizer of candidate B survives, in logic that no port sequence can reach (the project's test notes).
+- The power-virus figure of sign-off counts the memories twice (see Power).
+- The memories have a typical view only and no layout. Their timing, power and drop are estimates, and DRC takes them as their LEF pins.
+- The rate at 7680x4320 is 29.91 frames a second at 1.0 GHz, 0.3% short of 30 (specification, Throughput).

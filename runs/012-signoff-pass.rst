@@ -107,7 +107,7 @@ Power and drop
 
 Sign-off's power-virus power is 146.8 mW over the workload's steady window (19,101 to 43,582 ns): 97.2 mW of macros,
 24.2 sequential, 11.9 combinational and 13.5 of clock. The macro figure is the macros' Liberty power, 34.3 mW, with
-the 63 mW of the requirements' macro figures added to it, as the sign-off configuration's ``macro_mw`` adds them, so the
+the 63 mW of the specification's macro figures added to it, as the sign-off configuration's ``macro_mw`` adds them, so the
 macros are counted twice and the total is high by about 34 mW. The drop analysis therefore runs at more than the
 power-virus power, and still gives 1.09% on VDD (7.63 mV at x = 271.9, y = 5.7 um) and 1.47% on VSS (10.29 mV at the
 snapshot macro) against 2.4%. ``make power-virus`` on the same netlist gives 84.2 mW at the typical corner from the
