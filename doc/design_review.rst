@@ -24,22 +24,22 @@ Plan review
      - Under the power virus the residual buffers, store, transpose buffers and snapshot are accessed on 0 to 37% of cycles, so the requirements' "every macro every cycle" cannot be forced.
      - high
      - A memory exercise bit makes each SRAM wrapper read its last address on every idle cycle.
-     - bench run ``test=workload``, and the sign-off power run of ``runs/007``, whose activity over the steady window has the chip enable of all 12 macros high on every cycle
+     - bench run ``test=workload``, and the sign-off power run of ``runs/007``, whose activity over the steady window has the chip enable of all 12 macros high on every cycle; the power runs of ``runs/012`` on the changed RTL
    * - R3
      - The size table left out the token buffers, the quantizer paths, the transform multipliers and the SRAM wrappers, about 26,000 cells.
      - high
      - The size table was estimated again at about 76,500 cells at six lanes, and the lane count follows the first synthesis. That synthesis counted 192,250 cells at six lanes, so ``LANES`` is 4 (the lane bound becomes 4,096 cycles, 8K30), and the quantizers and transform pipes were rebuilt for that rate.
-     - runs 001, 003 and 006 in ``runs/README.rst``: 138,680 cells at the frozen RTL, inside the size check of 1.5 times the planned 100,000
+     - runs 001, 003 and 006 in ``runs/README.rst``: 138,680 cells at the frozen RTL and 148,900 after the changes of ``runs/011`` (``runs/012``), inside the size check of 1.5 times the planned 100,000
    * - R4
      - With straps only on M8 and M9, each M1/M2 rail pair carries 1.55 uA/um over 50 um between feeds and drops 13.5 mV, over the 11.2 mV allowed at clock cells.
      - high
      - A uniform M5 strap grid ties the cell rails, with M8 and M9 strengthened at hot spots, and an IR analysis on the first floorplan. The first routed design showed that 10.8 um per rail left large clock buffers beside macro edges at 11.4 mV, so the straps stand every 5.4 um for each rail.
-     - the early IR run on the floorplan (``runs/002``), the sign-off IR runs of ``runs/004`` and ``runs/007`` with both rails' maps in ``doc/ir``, and the clock-cell drop check
+     - the early IR run on the floorplan (``runs/002``), the sign-off IR runs of ``runs/004``, ``runs/007``, ``runs/008`` and ``runs/012`` with both rails' maps in ``doc/ir``, and the clock-cell drop check (1.07% VDD, 1.10% VSS in ``runs/012``)
    * - R5
      - About 8.3 mA per bump at power-virus power, 1.8 times the closest measured case, so about 1.9% of drop at the worst point against 2.4% and over the 1.6% clock-cell limit in the worse areas. Read as alternating rails on one 50 um grid, each rail would have half the bumps and about 3.8%.
      - high
      - The 50 um pitch is read as each supply's bump pitch, in two rows with columns aligned. Clock buffers and gates stay within about 15 um of a bump row, the trunk runs along the upper row, and current enters over the full 14 um pad.
-     - the sign-off IR runs with sources at the bump map (``runs/004``, ``runs/007``), the clock-cell drop check, and the clock tree report (797 of 798 clock gates within 15 um of a bump row)
+     - the sign-off IR runs with sources at the bump map (``runs/004``, ``runs/007``, ``runs/012``), the clock-cell drop check, and the clock tree report (797 of 798 clock gates within 15 um of a bump row)
    * - R6
      - Below six lanes the plane split idles lanes: at four lanes the luma group needs 4,096 cycles a superblock against 3,072 from the lane-cycle count.
      - medium
@@ -64,7 +64,7 @@ Plan review
      - Macro hold of 63 ps with derate and uncertainty against about 45 ps from a flop through a multiplexer at the fast corner, on about 2,900 macro input pins, would need thousands of hold buffers.
      - medium
      - Macro clock pins are tapped about 60 ps ahead of their registers.
-     - ``runs/004``: hold met at both corners after the tree with no hold buffer on any macro input, macro clock pins 50 to 81 ps ahead of the registers' mean at the slow corner; the sign-off hold check of ``runs/007``
+     - ``runs/004``: hold met at both corners after the tree with no hold buffer on any macro input, macro clock pins 50 to 81 ps ahead of the registers' mean at the slow corner; the sign-off hold check of ``runs/007``; since ``runs/009`` the taps are trimmed on the routed wires, and in ``runs/012`` every macro leads by 56.5 to 64.4 ps at the slow corner with hold met at the fast one
    * - P1
      - A 64x64 block coded at 16x16 with coefficients only in the leftmost bottom transform block: its decision (tag, size, skip, rate, distortion) does not say which bottom columns are nonzero, so integration cannot form the next row's header flags.
      - high
@@ -147,7 +147,7 @@ were shown.
      - The odd half of the recursive transform is a DCT-II of rounded products followed by a running difference, so each product's rounding error is carried into every later odd coefficient. Against a floating-point DCT-II at the same scale, 3,000 random vectors within +-1020 gave a worst error of 2.4 at k = 1 rising to 11.9 at k = 25 at 32 points, and 5.8 at k = 15 at 16 points. A 32x32 horizontal ramp (``col*510//31 - 255`` on every row) gave ``F[0][19]`` = -28 and ``F[0][31]`` = +6 where -39 and 0 were due, and at quantizer step 16 the end of block moved from 472 to 528.
      - medium
      - Each pass carries four fraction bits through the recursion: the input is shifted left by 4 more and the pass's one rounding step removes them. The worst one-dimensional error falls to 1.6 at 32 points and 1.1 at 16. The specification, the model and the transform engine changed after RTL freeze for this finding, and the outline stayed as frozen.
-     - ``model/test_transform.py`` (every size, random and edge blocks, against the recursion in floating point and against an exact DCT-II; edge blocks at 16 and 32 points miss the aim of 2 against the exact DCT-II because of the constants, listed as an open item), the ramp case (``tests/cases/ramp``, end of block 472) in bench run ``test=small``, and the timing of the wider engine in the whole sign-off
+     - ``model/test_transform.py`` (every size, random and edge blocks, against the recursion in floating point and against an exact DCT-II; edge blocks at 16 and 32 points miss the aim of 2 against the exact DCT-II because of the constants, listed as an open item), the ramp case (``tests/cases/ramp``, end of block 472) in bench run ``test=small``, and the timing of the wider engine in the whole sign-off of ``runs/012`` (+18.2 ps setup)
    * - B2
      - Firmware writes ``SEG_STEP[0]`` for frame N+1 during frame N; frame N drains, the first block of N+1 copies the shadows, and only then does the ``SEG_MUL[0]`` write land. Frame N+1 runs with the new step and the old multiplier (at a = 100 in a 16x16 block, q = 25 and a squared error of 10,000 instead of q = 13 and 16) for every block of the segment, and the snapshot can be caught the same way. Firmware cannot tell on which side of the copy a write fell.
      - medium
