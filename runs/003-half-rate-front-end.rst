@@ -25,20 +25,20 @@ The figures per unit are from a synthesis of the same RTL in a scratch folder wi
 
 The core shrank to 576.9 x 144.5 um at 52.9% (58.1% after placement). Setup slack before the clock tree, with placement parasitics and ideal clocks, is worse than before:
 
-=================  ==========  =========
-unit               worst (ps)  endpoints
-=================  ==========  =========
-quantizer A        -792.8      128
-transform pipe A   -765.4      1,338
-transform pipe B   -736.6      731
-quantizer B        -666.2      143
-decision control   -631.0      155
-scan reorder B     -427.5      450
-coefficient store  -311.0      265
-BIST controller    -220.9      32
-scan reorder A     -211.8      63
-token-cost builder -152.6      15
-=================  ==========  =========
+==================  ==========  =========
+unit                worst (ps)  endpoints
+==================  ==========  =========
+quantizer A         -792.8      128
+transform pipe A    -765.4      1,338
+transform pipe B    -736.6      731
+quantizer B         -666.2      143
+decision control    -631.0      155
+scan reorder B      -427.5      450
+coefficient store   -311.0      265
+BIST controller     -220.9      32
+scan reorder A      -211.8      63
+token-cost builder  -152.6      15
+==================  ==========  =========
 
 WNS is -793 ps and TNS -599 ns. The worst paths are long ripple chains of full-adder and majority cells: the quantizer's error stage (``level_q`` to ``error_big_q``, 1,724 ps of arrival), the engine's rotation adders in pipe A, and decision control's stream walkers, whose inputs arrive over long wires. Synthesis estimated them as met (its FLOW-040 estimate missed the clock by 87 to 277 ps, depending on the run), so the adders were mapped for area rather than speed, and placement repair does not restructure them. The BIST and some scan paths fail only because the flow's constraints leave ``scan_en`` free and so time the shift paths at the functional clock.
 
