@@ -141,7 +141,8 @@ $(FLOW_DIR)/4_place_global.sha256: $(FLOW_DIR)/3_scan_swap.odb flow/place_global
 	$(call stamp,$@,$(filter-out FORCE,$^))
 $(FLOW_DIR)/5_scan_stitch.sha256: $(FLOW_DIR)/4_place_global.odb flow/scan_stitch.tcl $(STAGE_INPUTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
-$(FLOW_DIR)/6_place_detail.sha256: $(FLOW_DIR)/5_scan_stitch.odb flow/place_detail.tcl $(STAGE_INPUTS) FORCE
+$(FLOW_DIR)/6_place_detail.sha256: $(FLOW_DIR)/5_scan_stitch.odb flow/place_detail.tcl flow/spares.tcl flow/report.tcl \
+		$(STAGE_INPUTS) FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^))
 $(FLOW_DIR)/7_cts.sha256: $(FLOW_DIR)/6_place_detail.odb flow/cts.tcl flow/scan_order.tcl flow/report.tcl \
 		$(STAGE_INPUTS) FORCE
