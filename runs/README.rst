@@ -23,4 +23,5 @@ no.  date        RTL                                     stage reached        WN
 015  2026-12-21  pin plan and spares (2993296), clean    sign-off, 1 failed   +0.0166   0         +0.0082    0         0      148,900   ``015-record-run-scan-port-skew.rst``
 016  2026-12-21  fixed scan stitch (2772df6), clean      sign-off, 1 failed   +0.0155   0         +0.0096    0         -      148,900   ``016-record-run-clock-slew.rst``
 017  2026-12-21  release 1.1 (b1a3ff9), clean build      whole sign-off       +0.0122   0         +0.0096    0         0      148,900   ``017-record-run-release-1.1.rst``
+018  2026-12-21  release 1.1 (6338d43), clean build      release sign-off     +0.0122   0         +0.0096    0         0      148,900   ``018-release-1.1.rst``
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================
