@@ -555,6 +555,26 @@ def core_reset():
     return Case("core_reset", 902, settings, [Frame(3, 1, row, core_reset=2), Frame(2, 1, following)])
 
 
+# Intra blocks 8 high at every row of 8x8 blocks, with random skip, size and edge flags, so that the left and above
+# contexts that each intra block leaves differ from those before it and the next inter blocks read them. The frame
+# ends with an intra block.
+def intra_rows():
+    rng = random.Random(1201)
+    segments = [model.Segment.from_steps(24, 28, 700, 3, 0), model.Segment.from_steps(40, 48, 1200, 3, 0)] * 4
+    settings = Settings(segments, random_snapshot(rng))
+    superblocks = [styled(rng, superblock(ALL_EIGHT_BY_EIGHT), [0, 1], intra_share=0.4),
+                   styled(rng, superblock("S" + "SHHHH" * 4), [0, 1], intra_share=0.4)]
+    # the bench sends a memory-test start against the last header
+    superblocks[1][-1].kind = 1
+    return Case("intra_rows", 1202, settings, [Frame(2, 1, superblocks)], check=require_intra_rows)
+
+
+def require_intra_rows(trace):
+    rows = {entry.header.y8 for entry in trace}
+    if rows != set(range(8)):
+        raise RuntimeError(f"inter blocks in rows {sorted(rows)}")
+
+
 # Frame two's settings are written while frame one's start is held, so the first of them are refused. Frame one's
 # last block is 64x64 and frame two's start follows it at once, which gives the cost of a frame start.
 def straddle():
@@ -599,7 +619,7 @@ def require_ramp_end_of_block(trace):
 
 
 CASES = {case.__name__: case for case in (workload, mixed, small, sizes, segments, frames, full_scale, memory_test,
-                                          core_reset, straddle, ramp)}
+                                          core_reset, straddle, ramp, intra_rows)}
 
 
 # files

@@ -29,6 +29,8 @@ module tb_hubli_tsd;
   localparam int RETRY_LIMIT = 4000;
   localparam int START_HOLD_CYCLES = 2000;
   localparam int ERROR_LIMIT = 40;
+  // clk edges from the edge that raises the request of a memory-test start to the release of a header beat
+  localparam int BIST_HEADER_CYCLES = 0;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
@@ -63,6 +65,7 @@ module tb_hubli_tsd;
   logic pclk;
   logic rst_n;
   logic presetn;
+  logic test_mode;
 
   initial begin
     period_ns = 1.0;
@@ -125,7 +128,7 @@ module tb_hubli_tsd;
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(16'h0000),
     .scan_out(scan_out)
@@ -381,14 +384,14 @@ module tb_hubli_tsd;
   // handshake assertions
 
   property stream_quiet(logic clock, logic live, logic reset_n, logic busy, int last);
-    @(posedge clock) disable iff (!live)
+    @(posedge clock) disable iff (!live || test_mode)
     (!$past(reset_n, 1) && !$past(reset_n, 2) && !$past(reset_n, 3))
     || (last > 1 && !$past(reset_n, 2) && !$past(reset_n, 3) && !$past(reset_n, 4))
     || (last > 2 && !$past(reset_n, 3) && !$past(reset_n, 4) && !$past(reset_n, 5))
     || (last > 3 && !$past(reset_n, 4) && !$past(reset_n, 5) && !$past(reset_n, 6)) |-> !busy;
   endproperty
 
-  // from the third edge after rst_n falls to the fourth after it rises
+  // from the third edge after rst_n falls to the fourth after it rises, in operation
   assert property (stream_quiet(clk, started, rst_n, res_ready, 4))
     else fail("res_ready high while the intake is in reset");
   assert property (stream_quiet(clk, started, rst_n, dec_valid, 4))
@@ -679,8 +682,10 @@ module tb_hubli_tsd;
     start_case(name);
     forever begin
       if (next != "" && limit >= stream_count) begin
+        // the forked process takes its own copy, because it may start only after next is cleared
         fork
-          program_ahead(next);
+          automatic string ahead = next;
+          program_ahead(ahead);
         join_none
         next = "";
       end
@@ -723,6 +728,7 @@ module tb_hubli_tsd;
 
   task automatic bring_up();
     logic [31:0] rdata;
+    test_mode = 1'b0;
     rst_n = 1'b0;
     presetn = 1'b0;
     #(53.7);
@@ -750,6 +756,38 @@ module tb_hubli_tsd;
     if (steady_cycles(0, last) < longint'(LANE_BOUND) * last * 99 / 100) begin
       fail($sformatf("workload ran faster than the bound of %0d lanes, which the bench takes as the design's", LANES));
     end
+  endtask
+
+  // The frame of intra_rows ends with an intra block, whose header is held until every earlier beat has left and
+  // then sent against a memory-test start, so that the start reaches the core just after the header has closed the
+  // frame. The unit holds the block until its edge beat has left, so the start must be refused.
+  task automatic test_mixed();
+    int last_header;
+    logic [31:0] rdata;
+    play_case("mixed", "intra_rows");
+    start_case("intra_rows");
+    last_header = stream_count - 1;
+    hold = last_header;
+    if (!stream[last_header][128] || stream[last_header][1:0] != 2'd1 || !stream[last_header][3]) begin
+      fail($sformatf("case %s: beat %0d is not an intra header that ends the frame", case_name, last_header));
+    end
+    wait_sent(last_header);
+    while (expect_index < expect_count - 1) @(negedge clk);
+    wait_cycles(40);
+    fork
+      bist_refused("behind the last header of a frame");
+      begin
+        @(posedge pclk iff (apb_psel && !apb_penable && apb_paddr == BIST_START));
+        repeat (BIST_HEADER_CYCLES) @(posedge clk);
+        hold = FOREVER;
+      end
+    join
+    apb_check(BIST_RESULT, 32'h0, "after a start behind the last header");
+    while (op_index < program_count) begin
+      wait_sent(limit);
+      run_group();
+    end
+    finish_case();
   endtask
 
   task automatic test_small();
@@ -1172,6 +1210,19 @@ module tb_hubli_tsd;
       end
       apb_check(SEG_STEP + 16 * s + 12, 32'h0, "reserved segment word");
     end
+    // a write lands in its own register only
+    for (int s = 0; s < 8; s++) begin
+      for (int r = 0; r < 3; r += 2) begin
+        value = next_random();
+        apb_write(SEG_STEP + 16 * s + 4 * r, value);
+        image[s][r] = (r == 2) ? value & 32'h000f_ffff : value;
+      end
+    end
+    for (int s = 0; s < 8; s++) begin
+      for (int r = 0; r < 3; r++) begin
+        apb_check(SEG_STEP + 16 * s + 4 * r, image[s][r], $sformatf("segment %0d register %0d after new steps", s, r));
+      end
+    end
     apb_write(SEG_RD + 16 * 3 + 1, 32'h0012_3456, 4'h3);
     image[3][2] = {image[3][2][31:16], 16'h3456};
     apb_check(SEG_RD + 16 * 3 + 2, image[3][2], "with address bits [1:0] set");
@@ -1248,6 +1299,37 @@ module tb_hubli_tsd;
     apb_check(SNAPSHOT + 32 * 28 + 28, {8'd28, 8'd7, 16'hc0de}, "after a refused write");
     apb_check(STATUS, STATUS_IDLE, "at the end");
     result_across_resets();
+    resets_in_test_mode();
+  endtask
+
+  // In test mode each reset pin drives its domain's reset without the synchronizer, so the core is out of reset
+  // while rst_n is high and in reset from the first edge at which rst_n is low.
+  task automatic resets_in_test_mode();
+    logic [31:0] rdata;
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (3) @(posedge pclk);
+    apb_check(STATUS, STATUS_IDLE, "in test mode");
+    apb_check(ID, ID_VALUE, "in test mode");
+
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.2);
+    if (res_ready !== 1'b0) begin
+      fail("res_ready high at the first clk edge with rst_n low in test mode");
+    end
+    apb_poll(STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET, rdata);
+    @(negedge clk);
+    rst_n = 1'b1;
+    apb_poll(STATUS, STATUS_CORE_RESET, 32'h0, rdata);
+    apb_check(STATUS, STATUS_IDLE, "after a core reset in test mode");
+
+    // back in operation the synchronizer drives the reset again
+    wait_cycles(8);
+    test_mode = 1'b0;
+    repeat (3) @(posedge pclk);
+    apb_check(STATUS, STATUS_IDLE, "after test mode");
   endtask
 
   // APB reset across the given number of pclk edges, then reads of BIST_RESULT back to back. The first is set up
@@ -1406,7 +1488,7 @@ module tb_hubli_tsd;
 
     case (test)
       "workload": test_workload();
-      "mixed": play_case("mixed");
+      "mixed": test_mixed();
       "small": test_small();
       "sizes": test_sizes();
       "segments": play_case("segments");
