@@ -29,8 +29,6 @@ module tb_hubli_tsd;
   localparam int RETRY_LIMIT = 4000;
   localparam int START_HOLD_CYCLES = 2000;
   localparam int ERROR_LIMIT = 40;
-  // clk edges from the edge that raises the request of a memory-test start to the release of a header beat
-  localparam int BIST_HEADER_CYCLES = 0;
 
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
@@ -778,7 +776,6 @@ module tb_hubli_tsd;
       bist_refused("behind the last header of a frame");
       begin
         @(posedge pclk iff (apb_psel && !apb_penable && apb_paddr == BIST_START));
-        repeat (BIST_HEADER_CYCLES) @(posedge clk);
         hold = FOREVER;
       end
     join
