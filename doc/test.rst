@@ -134,6 +134,43 @@ core in reset, then released
 An APB reset restarts the synchronized copies of the result, which the core keeps, so a read gives 0 until the
 copies hold the result again, and never a part of it. A core reset clears the result.
 
+``test=mixed`` also sends a memory-test start while the unit holds the last block of a frame. The case
+``intra_rows``, which it plays after ``mixed``, ends its frame with an intra block. The bench holds that header until
+every earlier beat has left and then releases it as the start is set up, so that the start reaches the core just
+after the header has closed the frame. The unit holds the block until its edge beat has been transferred, so the start
+must complete with ``apb_pslverr`` and ``BIST_RESULT`` must read 0.
+
+Contexts of intra blocks
+------------------------
+
+An intra block leaves its skip flag, transform size and edge flags in the above and left contexts of the columns and
+rows that it covers. ``intra_rows`` holds 64 8x8 blocks and 32 16x8 blocks, 40% of them intra, so that an intra block
+8 high starts at every row of the superblock, and the inter blocks after it read what it left. A context written to
+a row next to the block's own, or missing from one of its rows, changes the rate of a later decision.
+
+Register fields and test mode
+-----------------------------
+
+``test=registers`` first writes the three registers of every segment in address order and reads them back. It then
+writes ``SEG_STEP`` and ``SEG_RD`` of every segment again and reads all three back, so that a write to one field that
+also lands in ``SEG_MUL`` is seen even where the ``SEG_MUL`` write came later.
+
+Its last step checks the resets of test mode, in which each reset pin drives its domain's reset without the
+synchronizer. ``scan_en`` stays low, so the unit keeps its functional clocks.
+
+=====================================  ==============================================================
+step                                   expected
+=====================================  ==============================================================
+``test_mode`` high, ``rst_n`` high     ``STATUS`` reads idle, ``ID`` reads its value
+``rst_n`` low                          ``res_ready`` low at the first ``clk`` edge, then ``STATUS``
+                                       shows the core in reset
+``rst_n`` high                         ``STATUS`` shows the core out of reset and idle
+``test_mode`` low                      ``STATUS`` reads idle
+=====================================  ==============================================================
+
+The bench's assertions on the timing of ``res_ready``, ``dec_valid`` and ``apb_pready`` around a reset follow the
+three-stage synchronizers, so they are disabled while ``test_mode`` is high.
+
 Bench time
 ----------
 
@@ -200,3 +237,41 @@ it. In a mutants-only run with seed 2 all three were caught by ``test=registers`
 the draw scored 100% (30 of 30, one more proved equivalent) and 100% of the control mutants (20 of 20).
 A mutants-only run of the default draw with the same bench caught 30 of 30 and 19 of 20 control mutants, the
 one left being the quantizer survivor above.
+
+The third draw (``--seed 3``) of the release run left five survivors. The steps above catch three of them.
+
+=======  ==========================================================  ===============================================
+mutant   change                                                      caught by
+=======  ==========================================================  ===============================================
+0        the test-mode path of the core reset bypass held at 0        the test-mode resets of ``test=registers``
+3        ``apb_paddr[2]`` taken as 1 in the ``SEG_MUL`` write decode  the second segment writes of ``test=registers``
+21       pipe A's term of the unit's idle condition held at 1        none, see below
+29       the commit condition of scan reorder A's luma ring inverted  none, see below
+92       one bit of the lower end of the row span of intra contexts   ``intra_rows`` in ``test=mixed``
+=======  ==========================================================  ===============================================
+
+With pipe A's term held at 1 (mutant 21), the idle condition differs only in a cycle in which pipe A is busy and
+every other unit is idle, and no input sequence was found that gives one. While pipe A works on an inter block,
+the block start that passed it ahead of the coefficients keeps decision control busy until the decision has left,
+and candidate B's share of the block keeps pipe B or the units behind it busy. Pipe A alone receives superblock
+starts and intra headers, and each of these belongs to a superblock whose residual buffer the intake holds until both
+pipes have taken the superblock end behind it. Pipe A takes that end one cycle after the last control item at the
+earliest, and its release reaches the intake one cycle later, which is the cycle in which the control item, two
+cycles after pipe A took it, leaves for the quantizer. A control item that stays longer in pipe A waits either
+behind an inter block's columns, with decision control busy, or for the quantizer, which is then busy itself.
+Behind the last header of ``intra_rows`` a trace of the unmutated design shows pipe A busy for two cycles and the
+intake idle from the next cycle on. The argument rests on these latencies and is
+no proof, so the survivor stays listed as a candidate for an equivalent mutant.
+
+With the commit condition of scan reorder A's luma ring inverted (mutant 29), the commit pointer follows the ring's
+head one cycle behind, before the ring's writes have reached the store.
+The writes of one scan reorder leave in order through one queue, and at store bank C0 a write wins over the dispatch
+read, so the store reads a luma word early only while the head of the queue is a chroma write held at bank C2 by the
+chroma lanes' record fetches and the luma word waits behind it. The only luma word that follows a chroma write that
+closely is the control word after a block's last V transform block. The dispatch then reads the ring word that the
+control word will take, and it behaves differently only if that word decodes as a descriptor. A luma block with an
+end of block short of its last record word has just written zero tokens there, so the word must be one that no
+block has written over since the ring last came round. All of this must meet at one cycle, with the luma dispatch
+idle. A probe of the luma dispatch in a scratch copy of the bench found one such early read in all twelve runs
+(in ``test=reset_core``), onto an older control word. The mutant is not equivalent, but no
+stimulus at the ports has been found that steers the store to it, and it stays a survivor.

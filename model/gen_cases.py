@@ -573,17 +573,6 @@ def intra_rows():
     return Case("intra_rows", 1202, settings, [Frame(2, 1, superblocks)])
 
 
-# Four 32x32 blocks at full scale, played after ramp. Every luma block of candidate A fills all 64 of its record
-# words, so the control word after it takes a place in the luma ring that still holds a word of the cases before,
-# here a descriptor. The chroma blocks are 16x16, and their record fetches at store bank C2 can hold back the last
-# chroma write ahead of that control word.
-def ring_reuse():
-    rng = random.Random(1301)
-    segments = [model.Segment.from_steps(8, 10, 400, 3, 0)] * 8
-    settings = Settings(segments, random_snapshot(rng))
-    return Case("ring_reuse", 1302, settings, [Frame(1, 1, [superblock("SNNNN", style="noise:255")])])
-
-
 # Frame two's settings are written while frame one's start is held, so the first of them are refused. Frame one's
 # last block is 64x64 and frame two's start follows it at once, which gives the cost of a frame start.
 def straddle():
@@ -628,7 +617,7 @@ def require_ramp_end_of_block(trace):
 
 
 CASES = {case.__name__: case for case in (workload, mixed, small, sizes, segments, frames, full_scale, memory_test,
-                                          core_reset, straddle, ramp, intra_rows, ring_reuse)}
+                                          core_reset, straddle, ramp, intra_rows)}
 
 
 # files

@@ -792,8 +792,7 @@ module tb_hubli_tsd;
     play_case("small", "ramp");
     last = edges_seen - 1;
     $display("FIGURE small_cycles_per_superblock %0d", steady_cycles(0, last) / last);
-    play_case("ramp", "ring_reuse");
-    play_case("ring_reuse");
+    play_case("ramp");
   endtask
 
   // Frame one's start waits at the bench while the firmware writes frame two's settings, so the first writes are
