@@ -174,33 +174,37 @@ three-stage synchronizers, so they are disabled while ``test_mode`` is high.
 Bench time
 ----------
 
-The twelve bench runs take 28.7 s together in the whole sign-off run of ``runs/015`` (the simulator's wall time of
-each run, added up), under sign-off's guideline of 40 s. The time is the design's own: the simulator spends it in the
-RTL, and the bench's checks, which compare whole beats as they arrive, add little. Every run first writes the segment
-settings and 28 snapshot words (254 APB operations, 5,950 ``clk`` cycles), and every frame start waits for the drain
-of the previous frame and then for the table rebuild (7,033 cycles). A superblock then takes about 4,096 cycles at the
-lane bound, and the unit holds about two and a half superblocks of work after the last beat is taken. In the runs
-that play two cases, the next case's first group of writes goes out once the current case's last beats are released
-and ``COMMIT`` reads 0, as firmware writes the next frame's settings during a frame, so only its rebuild remains
-between the cases.
+The twelve bench runs took 28.7 s together in the whole sign-off run of ``runs/015`` (the simulator's wall time of
+each run, added up), under sign-off's guideline of 40 s. The steps for the third mutant draw add 13,400 ``clk`` cycles
+(2.7%), nearly all of them in ``test=mixed``, which plays ``intra_rows`` after ``mixed``. The time is the design's
+own: the simulator spends it in the RTL, and the bench's checks, which compare whole beats as they arrive, add little.
+Every run first writes the segment settings and 28 snapshot words (254 APB operations, 5,950 ``clk`` cycles), and
+every frame start waits for the drain of the previous frame and then for the table rebuild (7,033 cycles). A
+superblock then takes about 4,096 cycles at the lane bound, and the unit holds about two and a half superblocks of
+work after the last beat is taken. In the runs that play two cases, the next case's first group of writes goes out
+once the current case's last beats are released and ``COMMIT`` reads 0, as firmware writes the next frame's settings
+during a frame, so only its rebuild remains between the cases.
 
-====================================  =================  ==============
-run                                   ``clk`` cycles     time (s)
-====================================  =================  ==============
-``test=workload``                     43,708             2.9
-``test=mixed``                        45,208             2.3
-``test=small``                        32,688             1.7
-``test=sizes``                        112,788            6.7
-``test=segments``                     26,918             1.5
-``test=frames``                       72,548             3.7
-``test=backpressure``                 22,598             1.1
-``test=reset_core``                   43,668             2.0
-``test=reset_apb``                    26,918             2.0
-``test=bist``                         42,888             2.8
-``test=bist_fault``                   23,805             1.2
-``test=registers``                    11,245             0.7
-total                                 504,980            28.7
-====================================  =================  ==============
+====================================  =================  ===================  ========================
+run                                   ``clk`` cycles     ``runs/015`` (s)     bench check (s)
+====================================  =================  ===================  ========================
+``test=workload``                     43,708             2.9                  2.2
+``test=mixed``                        57,568             2.3 (45,208 cycles)  2.7
+``test=small``                        32,688             1.7                  1.7
+``test=sizes``                        112,788            6.7                  5.0
+``test=segments``                     26,918             1.5                  1.4
+``test=frames``                       72,548             3.7                  3.2
+``test=backpressure``                 22,598             1.1                  1.2
+``test=reset_core``                   43,668             2.0                  1.8
+``test=reset_apb``                    26,918             2.0                  1.4
+``test=bist``                         42,888             2.8                  1.9
+``test=bist_fault``                   23,805             1.2                  1.2
+``test=registers``                    12,285             0.7 (11,245 cycles)  0.5
+total                                 518,380            28.7                 24.1
+====================================  =================  ===================  ========================
+
+The bench check is sign-off's ``lock``, ``design``, ``bench`` and ``coverage`` alone, four runs at a time, while
+another build's sign-off run shared the machine.
 
 Sign-off ran them four at a time among its other checks, with a CI run on the same machine, whose own bench check
 took 30.9 s for the same runs. The times vary with the machine's load: in ``runs/016`` they added up to 35.3 s, and
@@ -238,7 +242,10 @@ the draw scored 100% (30 of 30, one more proved equivalent) and 100% of the cont
 A mutants-only run of the default draw with the same bench caught 30 of 30 and 19 of 20 control mutants, the
 one left being the quantizer survivor above.
 
-The third draw (``--seed 3``) of the release run left five survivors. The steps above catch three of them.
+The third draw (``--seed 3``) of the release run left five survivors. The steps above catch three of them. In a
+mutants-only run with seed 3 on this bench the draw scored 93.3% (28 of 30, two more proved equivalent) and 100% of
+the control mutants (20 of 20). A mutants-only run of the default draw caught 30 of 30 and 19 of 20 control mutants,
+the one left being the quantizer survivor above.
 
 =======  ==========================================================  ===============================================
 mutant   change                                                      caught by
