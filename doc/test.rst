@@ -134,36 +134,77 @@ core in reset, then released
 An APB reset restarts the synchronized copies of the result, which the core keeps, so a read gives 0 until the
 copies hold the result again, and never a part of it. A core reset clears the result.
 
+``test=mixed`` also sends a memory-test start while the unit holds the last block of a frame. The case
+``intra_rows``, which it plays after ``mixed``, ends its frame with an intra block. The bench holds that header until
+every earlier beat has left and then releases it as the start is set up, so that the start reaches the core just
+after the header has closed the frame. The unit holds the block until its edge beat has been transferred, so the start
+must complete with ``apb_pslverr`` and ``BIST_RESULT`` must read 0.
+
+Contexts of intra blocks
+------------------------
+
+An intra block leaves its skip flag, transform size and edge flags in the above and left contexts of the columns and
+rows that it covers. ``intra_rows`` holds 64 8x8 blocks and 32 16x8 blocks, 40% of them intra, so that an intra block
+8 high starts at every row of the superblock, and the inter blocks after it read what it left. A context written to
+a row next to the block's own, or missing from one of its rows, changes the rate of a later decision.
+
+Register fields and test mode
+-----------------------------
+
+``test=registers`` first writes the three registers of every segment in address order and reads them back. It then
+writes ``SEG_STEP`` and ``SEG_RD`` of every segment again and reads all three back, so that a write to one field that
+also lands in ``SEG_MUL`` is seen even where the ``SEG_MUL`` write came later.
+
+Its last step checks the resets of test mode, in which each reset pin drives its domain's reset without the
+synchronizer. ``scan_en`` stays low, so the unit keeps its functional clocks.
+
+=====================================  ==============================================================
+step                                   expected
+=====================================  ==============================================================
+``test_mode`` high, ``rst_n`` high     ``STATUS`` reads idle, ``ID`` reads its value
+``rst_n`` low                          ``res_ready`` low at the first ``clk`` edge, then ``STATUS``
+                                       shows the core in reset
+``rst_n`` high                         ``STATUS`` shows the core out of reset and idle
+``test_mode`` low                      ``STATUS`` reads idle
+=====================================  ==============================================================
+
+The bench's assertions on the timing of ``res_ready``, ``dec_valid`` and ``apb_pready`` around a reset follow the
+three-stage synchronizers, so they are disabled while ``test_mode`` is high.
+
 Bench time
 ----------
 
-The twelve bench runs take 28.7 s together in the whole sign-off run of ``runs/015`` (the simulator's wall time of
-each run, added up), under sign-off's guideline of 40 s. The time is the design's own: the simulator spends it in the
-RTL, and the bench's checks, which compare whole beats as they arrive, add little. Every run first writes the segment
-settings and 28 snapshot words (254 APB operations, 5,950 ``clk`` cycles), and every frame start waits for the drain
-of the previous frame and then for the table rebuild (7,033 cycles). A superblock then takes about 4,096 cycles at the
-lane bound, and the unit holds about two and a half superblocks of work after the last beat is taken. In the runs
-that play two cases, the next case's first group of writes goes out once the current case's last beats are released
-and ``COMMIT`` reads 0, as firmware writes the next frame's settings during a frame, so only its rebuild remains
-between the cases.
+The twelve bench runs took 28.7 s together in the whole sign-off run of ``runs/015`` (the simulator's wall time of
+each run, added up), under sign-off's guideline of 40 s. The steps for the third mutant draw add 13,400 ``clk`` cycles
+(2.7%), nearly all of them in ``test=mixed``, which plays ``intra_rows`` after ``mixed``. The time is the design's
+own: the simulator spends it in the RTL, and the bench's checks, which compare whole beats as they arrive, add little.
+Every run first writes the segment settings and 28 snapshot words (254 APB operations, 5,950 ``clk`` cycles), and
+every frame start waits for the drain of the previous frame and then for the table rebuild (7,033 cycles). A
+superblock then takes about 4,096 cycles at the lane bound, and the unit holds about two and a half superblocks of
+work after the last beat is taken. In the runs that play two cases, the next case's first group of writes goes out
+once the current case's last beats are released and ``COMMIT`` reads 0, as firmware writes the next frame's settings
+during a frame, so only its rebuild remains between the cases.
 
-====================================  =================  ==============
-run                                   ``clk`` cycles     time (s)
-====================================  =================  ==============
-``test=workload``                     43,708             2.9
-``test=mixed``                        45,208             2.3
-``test=small``                        32,688             1.7
-``test=sizes``                        112,788            6.7
-``test=segments``                     26,918             1.5
-``test=frames``                       72,548             3.7
-``test=backpressure``                 22,598             1.1
-``test=reset_core``                   43,668             2.0
-``test=reset_apb``                    26,918             2.0
-``test=bist``                         42,888             2.8
-``test=bist_fault``                   23,805             1.2
-``test=registers``                    11,245             0.7
-total                                 504,980            28.7
-====================================  =================  ==============
+====================================  =================  ===================  ========================
+run                                   ``clk`` cycles     ``runs/015`` (s)     bench check (s)
+====================================  =================  ===================  ========================
+``test=workload``                     43,708             2.9                  2.2
+``test=mixed``                        57,568             2.3 (45,208 cycles)  2.7
+``test=small``                        32,688             1.7                  1.7
+``test=sizes``                        112,788            6.7                  5.0
+``test=segments``                     26,918             1.5                  1.4
+``test=frames``                       72,548             3.7                  3.2
+``test=backpressure``                 22,598             1.1                  1.2
+``test=reset_core``                   43,668             2.0                  1.8
+``test=reset_apb``                    26,918             2.0                  1.4
+``test=bist``                         42,888             2.8                  1.9
+``test=bist_fault``                   23,805             1.2                  1.2
+``test=registers``                    12,285             0.7 (11,245 cycles)  0.5
+total                                 518,380            28.7                 24.1
+====================================  =================  ===================  ========================
+
+The bench check is sign-off's ``lock``, ``design``, ``bench`` and ``coverage`` alone, four runs at a time, while
+another build's sign-off run shared the machine.
 
 Sign-off ran them four at a time among its other checks, with a CI run on the same machine, whose own bench check
 took 30.9 s for the same runs. The times vary with the machine's load: in ``runs/016`` they added up to 35.3 s, and
@@ -200,3 +241,44 @@ it. In a mutants-only run with seed 2 all three were caught by ``test=registers`
 the draw scored 100% (30 of 30, one more proved equivalent) and 100% of the control mutants (20 of 20).
 A mutants-only run of the default draw with the same bench caught 30 of 30 and 19 of 20 control mutants, the
 one left being the quantizer survivor above.
+
+The third draw (``--seed 3``) of the release run left five survivors. The steps above catch three of them. In a
+mutants-only run with seed 3 on this bench the draw scored 93.3% (28 of 30, two more proved equivalent) and 100% of
+the control mutants (20 of 20). A mutants-only run of the default draw caught 30 of 30 and 19 of 20 control mutants,
+the one left being the quantizer survivor above.
+
+=======  ==========================================================  ===============================================
+mutant   change                                                      caught by
+=======  ==========================================================  ===============================================
+0        the test-mode path of the core reset bypass held at 0        the test-mode resets of ``test=registers``
+3        ``apb_paddr[2]`` taken as 1 in the ``SEG_MUL`` write decode  the second segment writes of ``test=registers``
+21       pipe A's term of the unit's idle condition held at 1        none, see below
+29       the commit condition of scan reorder A's luma ring inverted  none, see below
+92       one bit of the lower end of the row span of intra contexts   ``intra_rows`` in ``test=mixed``
+=======  ==========================================================  ===============================================
+
+With pipe A's term held at 1 (mutant 21), the idle condition differs only in a cycle in which pipe A is busy and
+every other unit is idle, and no input sequence was found that gives one. While pipe A works on an inter block,
+the block start that passed it ahead of the coefficients keeps decision control busy until the decision has left,
+and candidate B's share of the block keeps pipe B or the units behind it busy. Pipe A alone receives superblock
+starts and intra headers, and each of these belongs to a superblock whose residual buffer the intake holds until both
+pipes have taken the superblock end behind it. Pipe A takes that end one cycle after the last control item at the
+earliest, and its release reaches the intake one cycle later, which is the cycle in which the control item, two
+cycles after pipe A took it, leaves for the quantizer. A control item that stays longer in pipe A waits either
+behind an inter block's columns, with decision control busy, or for the quantizer, which is then busy itself.
+Behind the last header of ``intra_rows`` a trace of the unmutated design shows pipe A busy for two cycles and the
+intake idle from the next cycle on. The argument rests on these latencies and is
+no proof, so the survivor stays listed as a candidate for an equivalent mutant.
+
+With the commit condition of scan reorder A's luma ring inverted (mutant 29), the commit pointer follows the ring's
+head one cycle behind, before the ring's writes have reached the store.
+The writes of one scan reorder leave in order through one queue, and at store bank C0 a write wins over the dispatch
+read, so the store reads a luma word early only while the head of the queue is a chroma write held at bank C2 by the
+chroma lanes' record fetches and the luma word waits behind it. The only luma word that follows a chroma write that
+closely is the control word after a block's last V transform block. The dispatch then reads the ring word that the
+control word will take, and it behaves differently only if that word decodes as a descriptor. A luma block with an
+end of block short of its last record word has just written zero tokens there, so the word must be one that no
+block has written over since the ring last came round. All of this must meet at one cycle, with the luma dispatch
+idle. A probe of the luma dispatch in a scratch copy of the bench found one such early read in all twelve runs
+(in ``test=reset_core``), onto an older control word. The mutant is not equivalent, but no
+stimulus at the ports has been found that steers the store to it, and it stays a survivor.
