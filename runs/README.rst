@@ -24,4 +24,6 @@ no.  date        RTL                                     stage reached        WN
 016  2026-12-21  fixed scan stitch (2772df6), clean      sign-off, 1 failed   +0.0155   0         +0.0096    0         -      148,900   ``016-record-run-clock-slew.rst``
 017  2026-12-21  release 1.1 (b1a3ff9), clean build      whole sign-off       +0.0122   0         +0.0096    0         0      148,900   ``017-record-run-release-1.1.rst``
 018  2026-12-21  release 1.1 (6338d43), clean build      release sign-off     +0.0122   0         +0.0096    0         0      148,900   ``018-release-1.1.rst``
+019  2026-12-21  port registers in bands (917c4d3)       sign-off, 1 failed   +0.0138   0         +0.0044    0         -      148,900   ``019-port-registers-at-pins.rst``
+020  2026-12-21  port nets kept (57b74b5)                sign-off, 1 failed   +0.0058   0         +0.0101    0         -      148,900   ``020-record-run-port-buffers.rst``
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================
