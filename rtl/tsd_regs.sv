@@ -115,6 +115,7 @@ module tsd_regs (
 
   // clk side
   logic core_up_q;
+  logic armed_q;
   logic core_down_seen_c;
   logic request_c;
   logic commit_c;
@@ -125,6 +126,7 @@ module tsd_regs (
   logic bist_ok;
   logic clear_q;
   logic clear_done_q;
+  logic withdrawn_q;
   tsd_pkg::seg_t seg_q [8];
 
   // clk to pclk
@@ -180,7 +182,7 @@ module tsd_regs (
   assign core_op = is_snap ? !apb_pwrite || snap_slice == 3'd7
                            : is_bist_start && apb_pwrite && apb_pstrb[0] && apb_pwdata[0];
   assign locked = commit_q && apb_pwrite && (is_seg || is_snap);
-  assign refused = !core_up_p || (is_snap && bist_busy_p) || locked;
+  assign refused = !core_up_p || (is_snap && bist_busy_p) || (is_bist_start && commit_q) || locked;
   assign answered = request_q && ack_p;
   assign launch = pending && core_op && !refused && !request_q && !ack_p;
 
@@ -335,8 +337,8 @@ module tsd_regs (
   end
 
   // core side of a request
-  assign bist_ok = unit_idle && !frame_open && !bist_busy && !rebuild_busy;
-  assign bist_start = op_state_q == OP_IDLE && request_c && core_up_q && op_bist_q && bist_ok;
+  assign bist_ok = unit_idle && !frame_open && !bist_busy && !rebuild_busy && !commit_c;
+  assign bist_start = op_state_q == OP_IDLE && request_c && armed_q && op_bist_q && bist_ok;
   assign snap_req = op_state_q == OP_SNAP && request_c;
   assign snap_we = op_write_q;
   assign snap_addr = op_word_q;
@@ -352,6 +354,17 @@ module tsd_regs (
     end
   end
 
+  // A request raised before a core reset can still be up when the core side is back, because the pclk side drops it
+  // only when it refuses the access. The core side therefore takes requests only after it has seen the request low
+  // since its reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed_q <= 1'b0;
+    end else if (core_up_q && !request_c) begin
+      armed_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_state_q <= OP_IDLE;
@@ -360,7 +373,7 @@ module tsd_regs (
     end else begin
       case (op_state_q)
         OP_IDLE: begin
-          if (request_c && core_up_q) begin
+          if (request_c && armed_q) begin
             if (op_bist_q || bist_busy) begin
               op_state_q <= OP_ACK;
               ack_q <= 1'b1;
@@ -409,12 +422,27 @@ module tsd_regs (
       clear_done_q <= 1'b0;
     end else begin
       clear_done_q <= 1'b0;
-      if (clear_req) begin
+      if (clear_req && (withdrawn_q || !commit_c)) begin
+        clear_done_q <= 1'b1;
+      end else if (clear_req) begin
         clear_q <= 1'b1;
       end else if (clear_q && !commit_c) begin
         clear_q <= 1'b0;
         clear_done_q <= 1'b1;
       end
+    end
+  end
+
+  // A clear takes only the commit that its frame start copied. An apb reset between the copy and the clear withdraws
+  // that commit, and the bit then reads low here for several pclk periods, so the clear is completed without a request
+  // and a commit written after the reset stands for the next frame start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      withdrawn_q <= 1'b0;
+    end else if (copy_req) begin
+      withdrawn_q <= 1'b0;
+    end else if (!commit_c) begin
+      withdrawn_q <= 1'b1;
     end
   end
 
