@@ -147,6 +147,9 @@ module tsd_decide (
   logic [8:0] fixed_a;
   logic [8:0] fixed_b;
   logic [6:0] fixed_skip;
+  logic coded_a;
+  logic coded_b;
+  logic skip_stored;
 
   // walkers
   logic [15:0] a_above_y;
@@ -365,6 +368,21 @@ module tsd_decide (
       block_tx_ctx <= head_tx_ctx;
       block_rdmult <= seg[beat[16:14]].rdmult;
       block_mode <= seg[beat[16:14]].skip_mode;
+    end
+  end
+
+  // any nonzero transform block in each candidate, for the skip flag that VP9 stores
+  always_ff @(posedge clk) begin
+    if (start) begin
+      coded_a <= 1'b0;
+      coded_b <= 1'b0;
+    end else begin
+      if ((result_pop[0] && item[0].res.nz) || (result_pop[2] && item[2].res.nz)) begin
+        coded_a <= 1'b1;
+      end
+      if ((result_pop[1] && item[1].res.nz) || (result_pop[3] && item[3].res.nz)) begin
+        coded_b <= 1'b1;
+      end
     end
   end
 
@@ -636,6 +654,15 @@ module tsd_decide (
     end
   end
 
+  // A block coded as A or B without a nonzero coefficient is stored with skip set, as a VP9 decoder stores it.
+  always_comb begin
+    case (option)
+      OPTION_A: skip_stored = !coded_a;
+      OPTION_B: skip_stored = !coded_b;
+      default: skip_stored = 1'b1;
+    endcase
+  end
+
   // skip and size contexts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -670,11 +697,11 @@ module tsd_decide (
     end else if (write) begin
       for (int i = 0; i < 8; i++) begin
         if (block_cols[i]) begin
-          above_skip[i] <= option == OPTION_SKIP;
+          above_skip[i] <= skip_stored;
           above_tx[i] <= chosen_tx;
         end
         if (block_rows[i]) begin
-          left_skip[i] <= option == OPTION_SKIP;
+          left_skip[i] <= skip_stored;
           left_tx[i] <= chosen_tx;
         end
       end
