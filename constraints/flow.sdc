@@ -10,8 +10,8 @@ source constraints/boundary.sdc
 source constraints/interfaces.sdc
 source constraints/crossings.sdc
 
-# scan_en itself only changes while the clocks run at the shift period. Every sign-off mode holds it constant by
-# case analysis (0 in func and bist, 1 in shift), so the one bound on its paths is the shift mode's 10 ns period,
-# which is ten cycles of the flow's clock; hold stays at the launch edge.
+# scan_en only changes while the clocks run at the shift period, and the shift mode times it there with a 10 ns
+# period. The flow runs the functional 1 ns clock, so ten cycles give its paths the same bound; hold stays at the
+# launch edge.
 set_multicycle_path 10 -setup -from [get_ports scan_en]
 set_multicycle_path 9 -hold -from [get_ports scan_en]
