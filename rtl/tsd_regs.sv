@@ -187,11 +187,12 @@ module tsd_regs (
   assign launch = pending && core_op && !refused && !request_q && !ack_p;
 
   // A refusal waits for the access phase. The core state reaches pclk through synchronizers that restart with an apb
-  // reset, and an access that starts four edges after presetn rises must still see the core up.
+  // reset, and an access that starts four edges after presetn rises must still see the core up. An answered access
+  // has taken effect, so it reports the core side's result even if a core reset is seen in the same cycle.
   always_comb begin
     if (core_op) begin
       ready = (refused && apb_penable) || answered;
-      access_error = refused || ack_error_q;
+      access_error = answered ? ack_error_q : refused;
     end else if (is_snap) begin
       ready = !refused || apb_penable;
       access_error = refused;
