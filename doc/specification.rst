@@ -179,7 +179,7 @@ The two passes of an N x N block with residual ``r[row][col]``:
 
 with shifts ``(a_t, b_t)`` of (0, 0), (0, 1), (1, 1), (2, 2) for t = 0 to 3.
 
-Each pass carries four fraction bits through ``dct``, and the row pass keeps two of them in ``R``. The odd half of ``dct`` passes each product's rounding error into every later odd coefficient through the running difference, and with whole numbers that error grows along the coefficient index (up to about 12 at k = 25 at 32 points). ``R`` stays within +-23,170, so the two fraction bits fit the 16-bit word of the transpose buffer. With them, ``F`` stays within 1.6 of the same recursion evaluated in floating point with the same constants, at every size, for random blocks and for the edge blocks of the model's tests. Against an exact DCT-II at the same scale the random blocks stay within 1.2, but edge blocks at 16 and 32 points differ by up to 3.2, which comes from the 14-bit constants, whose rounding the running difference also accumulates. The coefficient ``F[i][j]`` at row i, column j is then about 8 times the orthonormal DCT coefficient for N up to 16 and 4 times for N = 32, as in the VP9 reference encoder.
+Each pass carries four fraction bits through ``dct``, and the row pass keeps two of them in ``R``. The odd half of ``dct`` passes each product's rounding error into every later odd coefficient through the running difference, and with whole numbers that error grows along the coefficient index (up to about 12 at k = 25 at 32 points). ``R`` stays within +-23,170, so the two fraction bits fit the 16-bit word of the transpose buffer. With them, the model's tests hold ``F`` at every size within 2 of the same recursion evaluated in floating point with the same constants and of an exact DCT-II at the same scale, on 200 random blocks within +-255. Edge blocks (ramps, a checkerboard, alternating rows and columns, constants and corner impulses) also stay within 2 of the recursion, but at 16 and 32 points they differ from the exact DCT-II by up to 3.2, which comes from the 14-bit constants, whose rounding the running difference also accumulates. The coefficient ``F[i][j]`` at row i, column j is then about 8 times the orthonormal DCT coefficient for N up to 16 and 4 times for N = 32, as in the VP9 reference encoder.
 
 Luma transform blocks of a candidate tile the block in raster order, then the U blocks, then the V blocks, each plane in raster order. This is also the coding order of the candidate's transform blocks.
 
