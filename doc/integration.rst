@@ -97,7 +97,7 @@ Stream use
 
 - Every superblock begins with a superblock start beat that carries the contexts along its top edge. They come from the edge beat that the unit sent for the superblock above. The first row of a frame uses zeros.
 - Intra blocks that another unit codes are sent as context-only headers in their place in the coding order, so that the contexts of the following inter blocks are right.
-- The first superblock of each frame (``first_of_frame``) is held until the previous frame has left the unit and firmware has set ``COMMIT``. The unit then copies the segment settings and rebuilds its cost tables from the snapshot, which takes 7,027 cycles. Across a frame start, two superblocks lie about 12,900 cycles apart against 4,096 in steady flow.
+- The first superblock of each frame (``first_of_frame``) is held until the previous frame has left the unit and firmware has set ``COMMIT``. The unit then copies the segment settings and rebuilds its cost tables from the snapshot. The specification (Throughput) gives the time of the rebuild and the distance between two superblocks across a frame start.
 - The last block of a frame sets ``last_of_frame``. Between frames, with the unit idle, the memory test may be started.
 
 Firmware sequence

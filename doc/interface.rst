@@ -43,12 +43,12 @@ Stream handshakes
 
 Both streams follow the usual valid/ready rules. A beat is transferred on a rising ``clk`` edge at which valid and ready are high. Once ``dec_valid`` is high, it and ``dec_data`` stay unchanged until the beat is transferred, whatever ``dec_ready`` does, so the entropy coder may hold ``dec_ready`` low for any time. The unit then stops taking residuals when its buffers fill, and loses nothing. ``res_valid`` may be raised with or without ``res_ready``, and ``res_ready`` may fall without a transfer.
 
-``res_ready`` is low while the unit holds a frame start (see below), while BIST runs, while both residual buffers are in use, and in reset.
+``res_ready`` is low while the unit holds a frame start (see below), while BIST runs, while both residual buffers are in use, while later stages are full (for example with ``dec_ready`` held low), and in reset.
 
 APB registers
 -------------
 
-All registers are 32 bits. Local registers complete without wait states. Accesses to the snapshot and the BIST start cross to ``clk`` and complete after a few ``clk`` and ``pclk`` cycles. ``apb_pstrb`` selects the bytes written of every writable register. Reads of reserved bits and unmapped addresses return 0, and writes to them are ignored, without an error.
+All registers are 32 bits. Local registers complete without wait states. Accesses to the snapshot and the BIST start cross to ``clk`` and complete after a few ``clk`` and ``pclk`` cycles. ``apb_pstrb`` selects the bytes written of every writable register. Reads of reserved bits and unmapped addresses return 0. Writes to them and to ``ID``, ``STATUS`` and ``BIST_RESULT`` are ignored, without an error.
 
 ========  ==================  ====  =====================================================================
 address   name                type  fields
@@ -56,7 +56,7 @@ address   name                type  fields
 0x000     ``ID``              RO    [31:0] 0x7453_0001
 0x004     ``CTRL``            RW    [0] memory exercise
 0x008     ``STATUS``          RO    [0] core idle, [1] frame open, [2] rebuild busy, [3] BIST busy, [4] BIST done, [5] core in reset
-0x00C     ``BIST_START``      WO    write 1 to [0] to start the memory test
+0x00C     ``BIST_START``      WO    write 1 to [0] to start the memory test. A write that does not set bit 0 starts nothing and completes normally.
 0x010     ``BIST_RESULT``     RO    [13:0] fail bit of each macro, [16] done, [17] busy
 0x014     ``COMMIT``          RW1S  [0] settings committed: writing 1 sets it, writing 0 has no effect, the frame start clears it
 0x100     ``SEG_STEP[s]``     RW    at 0x100 + 16s: [15:0] ``dc_step``, [31:16] ``ac_step``
@@ -65,7 +65,7 @@ address   name                type  fields
 0x800     ``SNAPSHOT``        RW    word w, bits [32j+31:32j], at 0x800 + 32w + 4j, for w = 0 to 63 and j = 0 to 7
 ========  ==================  ====  =====================================================================
 
-``STATUS`` and ``BIST_RESULT`` are copies of core state taken through synchronizers. They lag the core by a few cycles and are readable in every state. BIST done and the fail bits are stable while done is 1.
+``STATUS`` bit 0 reads 1 when there is no block, no output beat and no table rebuild in the unit. A frame start that waits for the drain or for ``COMMIT`` does not count. ``STATUS`` and ``BIST_RESULT`` are copies of core state taken through synchronizers. They lag the core by a few cycles and are readable in every state. BIST done and the fail bits are stable while done is 1.
 
 The segment registers are shadows. A frame start waits for ``COMMIT`` bit 0, copies all eight segments to the active settings, rebuilds the cost tables from the snapshot and then clears the bit. While the bit reads 1, writes to the segment registers and to ``SNAPSHOT`` complete with ``apb_pslverr`` and no effect. Values accepted after the bit reads 0 apply from the next frame start.
 
@@ -77,14 +77,14 @@ Where requests meet
 ====================================================  =================================================================================
 case                                                  outcome
 ====================================================  =================================================================================
-snapshot access while the tables are being rebuilt    waits (``apb_pready`` low) until the rebuild has finished, then completes
+snapshot access while the tables are being rebuilt    waits (``apb_pready`` low) until the rebuild has finished, then completes, except a write with ``COMMIT`` set
 snapshot access while BIST runs                       completes with ``apb_pslverr`` and no effect
 snapshot access while the core is in reset            completes with ``apb_pslverr`` and no effect
 core reset during a snapshot access                   completes with ``apb_pslverr``; the word may or may not have been written
 BIST start, unit idle, no frame open, BIST not busy   accepted; ``res_ready`` stays low until BIST is done
 BIST start otherwise, or with the core in reset       completes with ``apb_pslverr`` and no effect; traffic is not disturbed
 residual beats while BIST runs                        not accepted until BIST is done
-segment or snapshot write with ``COMMIT`` set         completes with ``apb_pslverr`` and no effect; the frame start copies the committed values
+segment or snapshot write with ``COMMIT`` set         completes with ``apb_pslverr`` at once and no effect, also during a rebuild; the frame start copies the committed values
 segment write with ``COMMIT`` clear                   stored in the shadow; takes effect at the frame start after the next commit
 ``COMMIT`` write of 1 while it is set                 no effect
 frame start while blocks are in the unit              held with ``res_ready`` low until every earlier decision and edge beat has been transferred
@@ -99,6 +99,6 @@ two APB accesses                                      APB has one access at a ti
 Reset of one domain alone
 -------------------------
 
-A core reset clears every block in the unit, the active segment settings, BIST state and the open frame. The APB registers keep their values. The first superblock start after the reset is a frame start. The first residual beat can be accepted in the first cycle in which ``res_ready`` is high after the reset, and the first APB access to a core resource that starts after ``STATUS`` shows the core out of reset completes normally.
+A core reset clears every block in the unit, the active segment settings, the left contexts, BIST state and the open frame. The APB registers keep their values. The first superblock start after the reset is a frame start. The first residual beat can be accepted in the first cycle in which ``res_ready`` is high after the reset, and the first APB access to a core resource that starts after ``STATUS`` shows the core out of reset completes normally.
 
 An APB reset clears the shadows, ``CTRL``, ``COMMIT`` and the snapshot staging register. The core keeps its active settings and continues with the blocks it holds and with new ones. With ``CTRL`` cleared, the memory exercise bit is off in the core a few cycles later. The first APB access that starts after ``presetn`` has been high for four ``pclk`` edges completes normally.

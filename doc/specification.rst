@@ -63,12 +63,12 @@ bits         name                 meaning
 [10:8]       x8                   horizontal position in the superblock, in 8x8 units
 [13:11]      y8                   vertical position in the superblock, in 8x8 units
 [16:14]      segment              segment number, 0 to 7
-[18:17]      max_tx               largest transform size allowed by the frame's transform mode
+[18:17]      max_tx               largest transform size allowed by the frame's transform mode. Frames must be coded with TX_MODE_SELECT, and max_tx must be 3.
 [31:19]      reserved             0
 [47:32]      tag                  returned in the decision
 ===========  ===================  ===============================================================
 
-An intra block header adds these fields. They are ignored in an inter block header.
+An intra block header adds these fields. They are ignored in an inter block header. Bits of the edge flags beyond the block's width or height are ignored.
 
 ===========  ===================  ===============================================================
 bits         name                 meaning
@@ -107,7 +107,7 @@ Transform sizes of a block
 
 With ``m = max(max_tx, 1)`` and ``s = max(seg_max_tx, 1)`` from the block's segment:
 
-- ``tx_code = min(m, bmax)``, the largest size that the bitstream can signal for the block,
+- ``tx_code = min(m, bmax)``, the largest size that the bitstream can signal for the block (``bmax`` with max_tx = 3),
 - candidate A uses luma size ``tA = min(tx_code, s)`` and candidate B ``tB = tA - 1``,
 - each candidate's chroma size is ``min(t, uvmax)``.
 
@@ -284,7 +284,7 @@ Contexts and decision
 Context state
 ~~~~~~~~~~~~~
 
-Decision control keeps, for the current superblock, the above contexts (nonzero flags of the 16 luma and 8 + 8 chroma 4x4 columns, skip flag and transform size of the 8 8x8 columns) and the left contexts (the same for the 16 luma and 8 + 8 chroma 4x4 rows and the 8 8x8 rows). A superblock start beat loads the above contexts from its fields. The left contexts carry over from the previous superblock in the row, and are cleared by a start beat with first_of_row. Above contexts are available unless the block is at y8 = 0 in a top_row superblock. Left contexts are available unless the block is at x8 = 0 in a first_of_row superblock. Unavailable flags read as 0.
+Decision control keeps, for the current superblock, the above contexts (nonzero flags of the 16 luma and 8 + 8 chroma 4x4 columns, skip flag and transform size of the 8 8x8 columns) and the left contexts (the same for the 16 luma and 8 + 8 chroma 4x4 rows and the 8 8x8 rows). A superblock start beat loads the above contexts from its fields. The left contexts carry over from the previous superblock in the row, and are cleared by a start beat with first_of_row. A core reset also clears the left contexts. Above contexts are available unless the block is at y8 = 0 in a top_row superblock. Left contexts are available unless the block is at x8 = 0 in a first_of_row superblock. Unavailable flags read as 0.
 
 After each block the contexts over its span are updated in header order:
 
@@ -360,11 +360,13 @@ With the memory exercise bit set, every SRAM wrapper reads the last address it u
 Throughput
 ----------
 
-At ``LANES`` = 6, lanes 0 and 1 walk candidate A's luma, lanes 2 and 3 candidate B's luma, lane 4 candidate A's chroma and lane 5 candidate B's chroma. At ``LANES`` = 4 there is one lane for each of the four groups. Each lane walks one position per cycle and switches transform blocks without an idle cycle. A superblock has 4,096 luma and 2,048 chroma positions for each candidate, so the lane bound is ``max(8192 / luma_lanes, 4096 / chroma_lanes)`` cycles per superblock: 2,048 at six lanes (8K60 at 1.0 GHz) and 4,096 at four (8K30). Five lanes would not balance the candidate groups and are not offered.
+At ``LANES`` = 4 lane 0 walks candidate A's luma, lane 1 candidate B's luma, lane 2 candidate A's chroma and lane 3 candidate B's chroma. Each lane walks one position per cycle and switches transform blocks without an idle cycle. A superblock has 4,096 luma and 2,048 chroma positions for each candidate, so the lane bound at ``LANES`` = 4 is 4,096 cycles a superblock (8K30 at 1.0 GHz).
 
-The design is built with ``LANES`` = 4. The first synthesis at six lanes counted about 192,000 cells, far above the 50,000 estimated, and four lanes come nearest to that estimate. The unit therefore runs at the four-lane bound of 4,096 cycles a superblock. A 7680x4320 frame in whole superblocks is 120 x 68 = 8,160 superblocks, or 33,423,360 cycles at the lane bound, and each frame start adds the drain of the previous frame, the table rebuild and the refill of the pipes. In the bench run ``test=frames`` two superblocks across a frame start lie 13,025 cycles apart against 4,096 in steady flow (the rebuild takes 7,033), so a frame start costs about 8,930 cycles. One such stream therefore runs at 1.0 x 10^9 / 33,432,289 = 29.91 frames a second at 1.0 GHz, 0.3% short of 30. Each transform pipe, quantizer and scan reorder processes a superblock's 6,144 samples for its candidate in at most 3,400 cycles at every block size, so that the lanes remain the bottleneck.
+The design is built with ``LANES`` = 4, and only four lanes are offered. The RTL also builds six lanes, which would give each luma group two lanes, but the transform pipes, quantizers and scan reorders are built for the four-lane rate, so six lanes do not reach their own lane bound. The first synthesis at six lanes also counted about 192,000 cells, far above the 50,000 estimated. Five lanes would not balance the candidate groups. Each transform pipe, quantizer and scan reorder processes a superblock's 6,144 samples for its candidate in at most 3,400 cycles at every block size, so that at four lanes the lanes remain the bottleneck.
 
-The power-virus workload sets the memory exercise bit and keeps every lane busy with full-scale random residuals at the smallest quantizer steps (4), for at least six superblocks. The steady cycles per superblock, measured over the superblocks after the first, must lie within 0.4% of the lane bound.
+A 7680x4320 frame in whole superblocks is 120 x 68 = 8,160 superblocks, or 33,423,360 cycles at the lane bound, and each frame start adds the drain of the previous frame, the table rebuild and the refill of the pipes. In the bench, two superblocks of 64x64 blocks across a frame start lie 13,022 to 13,025 cycles apart against 4,096 in steady flow, and the rebuild takes 7,033 cycles, so a frame start costs up to about 8,930 cycles. One such stream therefore runs at 1.0 x 10^9 / 33,432,289 = 29.91 frames a second at 1.0 GHz, 0.3% short of 30.
+
+The power-virus workload sets the memory exercise bit and keeps every lane busy with full-scale random residuals in 64x64 blocks at the smallest quantizer steps (4), for at least six superblocks. At ``LANES`` = 4 the steady cycles per superblock, measured over the superblocks after the first, must lie within 0.4% of the lane bound. With other block sizes the rate is the lane bound from the third superblock after a frame start.
 
 Implementation
 --------------
