@@ -86,11 +86,11 @@ event             effect
 ================  ===========================================================================================
 ``rst_n`` low     from the third ``clk`` edge, ``res_ready`` and ``dec_valid`` are low and every block in the unit is discarded; the active settings return to zero; ``COMMIT`` and the other APB registers keep their values
 ``rst_n`` high    ``res_ready`` can rise from the fourth ``clk`` edge; the next superblock start is a frame start, which waits for ``COMMIT``
-``presetn`` low   ``apb_pready`` is low, and the APB registers, ``COMMIT`` included, return to their reset values; the core runs on with its active settings
+``presetn`` low   ``apb_pready`` is low, and the APB registers, ``COMMIT`` included, return to their reset values; the core runs on with its active settings, and a rebuild in progress ends without clearing a ``COMMIT`` written after the reset
 ``presetn`` high  accesses complete again from the fourth ``pclk`` edge
 ================  ===========================================================================================
 
-After power-up both resets are asserted together for at least four cycles of the slower clock. ``STATUS`` bit 5 shows whether the core is in reset, and an APB access to the snapshot or the memory test completes with ``apb_pslverr`` while it is. In scan test (``test_mode`` high) the reset pins drive the logic directly.
+After power-up both resets are asserted together for at least four cycles of the slower clock. ``STATUS`` bit 5 shows whether the core is in reset, and an APB access to the snapshot or the memory test completes with ``apb_pslverr`` while it is. An access in flight when ``rst_n`` is asserted completes normally only if the core side had already performed it (interface, Where requests meet). In scan test (``test_mode`` high) the reset pins drive the logic directly.
 
 Stream use
 ----------
@@ -98,7 +98,7 @@ Stream use
 - Every superblock begins with a superblock start beat that carries the contexts along its top edge. They come from the edge beat that the unit sent for the superblock above. The first row of a frame uses zeros.
 - Intra blocks that another unit codes are sent as context-only headers in their place in the coding order, so that the contexts of the following inter blocks are right.
 - The first superblock of each frame (``first_of_frame``) is held until the previous frame has left the unit and firmware has set ``COMMIT``. The unit then copies the segment settings and rebuilds its cost tables from the snapshot. The specification (Throughput) gives the time of the rebuild and the distance between two superblocks across a frame start.
-- The last block of a frame sets ``last_of_frame``. Between frames, with the unit idle, the memory test may be started.
+- The last block of a frame sets ``last_of_frame``. Between frames, with the unit idle and ``COMMIT`` clear, the memory test may be started.
 
 Firmware sequence
 -----------------
@@ -106,7 +106,7 @@ Firmware sequence
 1. After reset, write the snapshot (64 words, slices 0 to 7 each) and the eight segments, then write 1 to ``COMMIT``.
 2. Start the frame. The frame start waits for ``COMMIT`` and clears it once the settings are copied and the tables rebuilt.
 3. For each later frame, wait until ``COMMIT`` reads 0, write the new snapshot and segment values, and write 1 to ``COMMIT``. A write that completes with ``apb_pslverr`` was refused because the bit was still set, and must be repeated once it reads 0. After a core reset, write 1 to ``COMMIT`` again if it reads 0.
-4. To run the memory test, wait for ``STATUS`` to show the unit idle and no frame open, write ``BIST_START``, and poll ``BIST_RESULT`` until done. Bits 13 to 0 give a fail flag for each memory (0 and 1 the residual buffers, 2 to 4 the coefficient store banks, 5 and 6 the transpose buffers, 7 the snapshot, 8 to 11 the tables of lanes 0 to 3). The test leaves every memory at zero, so write the snapshot again and set ``COMMIT`` before the next frame.
+4. Run the memory test between frames, before the next frame's snapshot and settings are written and ``COMMIT`` is set. Wait until ``COMMIT`` reads 0 and ``STATUS`` shows the unit idle and no frame open, write ``BIST_START``, and poll ``BIST_RESULT`` until done. A ``BIST_START`` write while ``COMMIT`` is set completes with ``apb_pslverr`` and starts nothing. Bits 13 to 0 give a fail flag for each memory (0 and 1 the residual buffers, 2 to 4 the coefficient store banks, 5 and 6 the transpose buffers, 7 the snapshot, 8 to 11 the tables of lanes 0 to 3). The test leaves every memory at zero, so then write the snapshot and the segments and set ``COMMIT`` for the next frame.
 5. For power measurement only, ``CTRL`` bit 0 (memory exercise) makes every memory read its last address on each otherwise idle cycle. It changes no result and raises the memories' power to their every-cycle figure. It is off after an APB reset.
 
 Scan
@@ -225,3 +225,4 @@ Open items
 - The memories have a typical view only and no layout. Their timing, power and drop are estimates, and DRC takes them as their LEF pins.
 - The rate at 7680x4320 is 29.91 frames a second at 1.0 GHz, 0.3% short of 30 (specification, Throughput).
 - Scan shift has no timing model (see Views).
+- A snapshot access or memory-test start that the core side performs within the last few ``clk`` cycles before a core reset takes effect can complete with ``apb_pslverr`` although it took effect, because the reset clears its acknowledge before ``pclk`` samples it (interface, Where requests meet).

@@ -56,9 +56,9 @@ address   name                type  fields
 0x000     ``ID``              RO    [31:0] 0x7453_0001
 0x004     ``CTRL``            RW    [0] memory exercise
 0x008     ``STATUS``          RO    [0] core idle, [1] frame open, [2] rebuild busy, [3] BIST busy, [4] BIST done, [5] core in reset
-0x00C     ``BIST_START``      WO    write 1 to [0] to start the memory test. A write that does not set bit 0 starts nothing and completes normally.
+0x00C     ``BIST_START``      WO    write 1 to [0] to start the memory test. While ``COMMIT`` is set such a write completes with ``apb_pslverr`` and has no effect. A write that does not set bit 0 starts nothing and completes normally.
 0x010     ``BIST_RESULT``     RO    [13:0] fail bit of each macro, [16] done, [17] busy
-0x014     ``COMMIT``          RW1S  [0] settings committed: writing 1 sets it, writing 0 has no effect, the frame start clears it
+0x014     ``COMMIT``          RW1S  [0] settings committed: writing 1 sets it, writing 0 has no effect, the end of the frame start's rebuild clears it
 0x100     ``SEG_STEP[s]``     RW    at 0x100 + 16s: [15:0] ``dc_step``, [31:16] ``ac_step``
 0x104     ``SEG_MUL[s]``      RW    at 0x104 + 16s: [15:0] ``dc_mul``, [31:16] ``ac_mul``
 0x108     ``SEG_RD[s]``       RW    at 0x108 + 16s: [15:0] ``rdmult``, [17:16] ``seg_max_tx``, [19:18] skip mode
@@ -67,12 +67,14 @@ address   name                type  fields
 
 ``STATUS`` bit 0 reads 1 when there is no block, no output beat and no table rebuild in the unit. A frame start that waits for the drain or for ``COMMIT`` does not count. ``STATUS`` and ``BIST_RESULT`` are copies of core state taken through synchronizers. They lag the core by a few cycles and are readable in every state. BIST done and the fail bits are stable while done is 1.
 
-The segment registers are shadows. A frame start waits for ``COMMIT`` bit 0, copies all eight segments to the active settings, rebuilds the cost tables from the snapshot and then clears the bit. While the bit reads 1, writes to the segment registers and to ``SNAPSHOT`` complete with ``apb_pslverr`` and no effect. Values accepted after the bit reads 0 apply from the next frame start.
+The segment registers are shadows. A frame start waits for ``COMMIT`` bit 0, copies all eight segments to the active settings, rebuilds the cost tables from the snapshot and clears the bit when the rebuild ends. While the bit reads 1, writes to the segment registers and to ``SNAPSHOT`` complete with ``apb_pslverr`` and no effect. Values accepted after the bit reads 0 apply from the next frame start.
 
 A write to ``SNAPSHOT`` slice j of word w goes to a 256-bit staging register. The write of slice 7 then writes the whole staging register to word w. To write a word, firmware writes slices 0 to 7 in that order. A read of any slice reads word w from the macro and returns slice j.
 
 Where requests meet
 -------------------
+
+No request raised before a core reset is performed after it. A snapshot access or BIST start in flight when ``rst_n`` is asserted completes with ``apb_pslverr`` and has no effect, unless the ``clk`` side had already performed it, in which case it completes normally, and a snapshot write has written its word. The exception is an access that the ``clk`` side performs within the last few ``clk`` cycles before the core reset takes effect. It can complete with ``apb_pslverr`` although it took effect, because the reset clears its acknowledge before ``pclk`` samples it.
 
 ====================================================  =================================================================================
 case                                                  outcome
@@ -80,9 +82,11 @@ case                                                  outcome
 snapshot access while the tables are being rebuilt    waits (``apb_pready`` low) until the rebuild has finished, then completes, except a write with ``COMMIT`` set
 snapshot access while BIST runs                       completes with ``apb_pslverr`` and no effect
 snapshot access while the core is in reset            completes with ``apb_pslverr`` and no effect
-core reset during a snapshot access                   completes with ``apb_pslverr``; the word may or may not have been written
-BIST start, unit idle, no frame open, BIST not busy   accepted; ``res_ready`` stays low until BIST is done
+core reset during a snapshot access                   completes normally if the ``clk`` side performed it before the reset, otherwise with ``apb_pslverr`` and no effect (see above)
+BIST start, unit idle, no frame open, BIST not busy   accepted when ``COMMIT`` is clear; ``res_ready`` stays low until BIST is done
+BIST start with ``COMMIT`` set                        completes with ``apb_pslverr`` and no effect
 BIST start otherwise, or with the core in reset       completes with ``apb_pslverr`` and no effect; traffic is not disturbed
+core reset during a BIST start                        as for a snapshot access
 residual beats while BIST runs                        not accepted until BIST is done
 segment or snapshot write with ``COMMIT`` set         completes with ``apb_pslverr`` at once and no effect, also during a rebuild; the frame start copies the committed values
 segment write with ``COMMIT`` clear                   stored in the shadow; takes effect at the frame start after the next commit
@@ -90,6 +94,7 @@ segment write with ``COMMIT`` clear                   stored in the shadow; take
 frame start while blocks are in the unit              held with ``res_ready`` low until every earlier decision and edge beat has been transferred
 frame start with ``COMMIT`` clear                     held with ``res_ready`` low until firmware sets ``COMMIT``; then the copy and the rebuild run
 frame start with the APB side in reset                held, since the APB reset clears ``COMMIT``
+APB reset during a rebuild                            the rebuild ends with the settings already copied; a ``COMMIT`` written after the reset stays set until the next frame start copies it
 core reset with ``COMMIT`` set                        ``COMMIT`` stays set; the first frame start after the reset takes it
 APB reset during a snapshot or BIST access            the access is abandoned; a snapshot word or BIST start already performed on the ``clk`` side stands
 decision beat with ``dec_ready`` low                  held unchanged; later blocks wait in the unit
@@ -99,6 +104,6 @@ two APB accesses                                      APB has one access at a ti
 Reset of one domain alone
 -------------------------
 
-A core reset clears every block in the unit, the active segment settings, the left contexts, BIST state and the open frame. The APB registers keep their values. The first superblock start after the reset is a frame start. The first residual beat can be accepted in the first cycle in which ``res_ready`` is high after the reset, and the first APB access to a core resource that starts after ``STATUS`` shows the core out of reset completes normally.
+A core reset clears every block in the unit, the active segment settings, the left contexts, BIST state and the open frame. The APB registers keep their values. A snapshot access or BIST start in flight at the core reset completes as given in Where requests meet, and no request raised before the reset is performed after it. The first superblock start after the reset is a frame start. The first residual beat can be accepted in the first cycle in which ``res_ready`` is high after the reset, and the first APB access to a core resource that starts after ``STATUS`` shows the core out of reset completes normally.
 
 An APB reset clears the shadows, ``CTRL``, ``COMMIT`` and the snapshot staging register. The core keeps its active settings and continues with the blocks it holds and with new ones. With ``CTRL`` cleared, the memory exercise bit is off in the core a few cycles later. The first APB access that starts after ``presetn`` has been high for four ``pclk`` edges completes normally.

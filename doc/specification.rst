@@ -323,11 +323,11 @@ mode    name                 choice
 Segment settings
 ----------------
 
-Firmware writes the settings of the eight segments into shadow registers and the probabilities into the snapshot, and then sets the commit bit (``COMMIT`` bit 0). A frame start is a superblock start beat with first_of_frame, and also the first superblock start beat after a core reset. The unit holds the frame start beat until every block of the previous frame has left the unit and the commit bit is set. It then copies the shadows to the active settings, rebuilds every table from the snapshot, clears the commit bit, and continues.
+Firmware writes the settings of the eight segments into shadow registers and the probabilities into the snapshot, and then sets the commit bit (``COMMIT`` bit 0). A frame start is a superblock start beat with first_of_frame, and also the first superblock start beat after a core reset. The unit holds the frame start beat until every block of the previous frame has left the unit and the commit bit is set. It then copies the shadows to the active settings, rebuilds every table from the snapshot, clears the commit bit when the rebuild ends, and continues.
 
-While the commit bit is set, writes to the segment registers and the snapshot complete with ``apb_pslverr`` and have no effect, so the frame start always copies what firmware committed. Once the bit reads 0 again, the copy and the rebuild are complete, and later writes apply from the next frame start. Firmware can therefore tell from the bit, and from the response of each write, on which side of a frame start every write fell.
+While the commit bit is set, writes to the segment registers and the snapshot complete with ``apb_pslverr`` and have no effect, so the frame start always copies what firmware committed. Unless an APB reset came between, the bit reads 0 again only once the copy and the rebuild are complete, and later writes apply from the next frame start. Firmware can therefore tell from the bit, and from the response of each write, on which side of a frame start every write fell.
 
-The commit bit lives in the APB domain. A core reset leaves it as it is, and the first frame start after the core reset takes it. If the core reset came after the copy but before the bit was cleared, that frame start copies the same shadows again, since writes were refused in between. An APB reset clears it together with the shadows, and a frame start that finds it clear waits.
+The commit bit lives in the APB domain. A core reset leaves it as it is, and the first frame start after the core reset takes it. If the core reset came after the copy but before the bit was cleared, that frame start copies the same shadows again, since writes were refused in between. An APB reset clears it together with the shadows, and a frame start that finds it clear waits. The end of a rebuild clears only the commit that its frame start copied, so a commit written after an APB reset stays set until a frame start copies it, also when the APB reset fell during a rebuild.
 
 Resets
 ------
@@ -343,12 +343,12 @@ event               effect
 ``presetn`` high    APB accesses complete again from the fourth ``pclk`` edge after ``presetn`` rises
 ==================  ===============================================================================================
 
-A transfer on a stream port is never accepted at or after the edge at which the logic behind the port is cleared. While the core is in reset, APB accesses to core resources (snapshot, BIST start) complete with ``apb_pslverr`` and no effect.
+A transfer on a stream port is never accepted at or after the edge at which the logic behind the port is cleared. While the core is in reset, APB accesses to core resources (snapshot, BIST start) complete with ``apb_pslverr`` and no effect. No request raised before a core reset is performed after it. A snapshot access or BIST start in flight when ``rst_n`` is asserted completes with ``apb_pslverr`` and has no effect, unless the core side had already performed it, in which case it completes normally (a snapshot write with the word written). The exception is an access that the core side performs within the last few ``clk`` cycles before the core reset takes effect. It can complete with ``apb_pslverr`` although it took effect, because the reset clears its acknowledge before ``pclk`` samples it.
 
 Memory test
 -----------
 
-The BIST controller runs March C- on all macros in parallel: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and all-one words. It is started from APB and accepted only while the unit is idle and no frame is open. A frame is open from the acceptance of a frame start until the acceptance of a block header with last_of_frame. A start that is not accepted completes with ``apb_pslverr``. The controller reports a fail bit for each macro and a done bit. Every macro, the snapshot included, holds zeros afterwards, so firmware writes the snapshot again before the next frame, whose start rebuilds the tables.
+The BIST controller runs March C- on all macros in parallel: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with all-zero and all-one words. It is started from APB and accepted only while the unit is idle, no frame is open and the commit bit is clear. A frame is open from the acceptance of a frame start until the acceptance of a block header with last_of_frame. A start that is not accepted completes with ``apb_pslverr``. The controller reports a fail bit for each macro and a done bit. Every macro, the snapshot included, holds zeros afterwards, so firmware runs the test before it writes the next frame's snapshot and settings and sets the commit bit.
 
 The macro fail bits are in this order: 0 and 1 the residual buffers, 2 to 4 the coefficient store banks, 5 and 6 the transpose buffers of pipes A and B, 7 the snapshot, 8 to 13 the tables of lanes 0 to 5 (lanes beyond LANES always pass).
 
