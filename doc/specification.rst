@@ -289,8 +289,10 @@ Decision control keeps, for the current superblock, the above contexts (nonzero 
 After each block the contexts over its span are updated in header order:
 
 - an intra block writes its bottom and right nonzero flags, its skip flag and its transform size,
-- an inter block coded as A or B writes the chosen candidate's nonzero flags (the bottom and right edges of its transform blocks in the candidate's local context, see below), skip 0 and the chosen size,
+- an inter block coded as A or B writes the chosen candidate's nonzero flags (the bottom and right edges of its transform blocks in the candidate's local context, see below), a skip flag and the chosen size,
 - an inter block coded as skip writes zero nonzero flags, skip 1 and ``tx_code``.
+
+The skip flag that a block coded as A or B writes is 1 when every transform block of the chosen candidate, in all three planes, has eob 0, and 0 otherwise, as VP9 stores such a block (VP9 Bitstream and Decoding Process Specification, decode_block). The transform-size context of a later block therefore takes ``bmax`` for such a neighbour. The skip bit of the decision beat is 1 only when the skip option was chosen.
 
 After the last block of a superblock, the edge beat reports the above nonzero flags.
 
