@@ -145,7 +145,7 @@ file                          content
 ``hubli_tsd_fast_early.lib``  early timing model of the fast corner, functional mode
 ``hubli_tsd.spef``            parasitics, which serve both corners
 ``hubli_tsd_func.sdc``        constraints of the functional mode
-``hubli_tsd_shift.sdc``       constraints of scan shift (``test_mode`` and ``scan_en`` high)
+``hubli_tsd_shift.sdc``       constraints of scan shift (``test_mode`` high, ``scan_en`` timed)
 ``hubli_tsd_bist.sdc``        constraints of the memory test
 ============================  ==============================================================
 
@@ -163,7 +163,7 @@ With both corners in one session, each pair is read with ``-corner`` as well. Th
 
 A derate set on instances takes precedence over one set on library cells, so the integrating design leaves the block's instance out of any instance derate. The setup arcs of the inputs are negative (about -300 ps at the slow corner), because they count the clock insertion, so a check derate above 1 would make them less strict instead of more.
 
-The models describe the functional mode, whose constraints also serve the memory test. In scan shift (``hubli_tsd_shift.sdc``, 100 MHz, 4 ns each way on every port) the scan ports, ``scan_en``, ``test_mode`` and the resets have no arcs in the models, so the integrating design times shift on the routed netlist and SPEF with that constraint file.
+The models describe the functional mode, whose constraints also serve the memory test. In scan shift (``hubli_tsd_shift.sdc``, 100 MHz, 4 ns each way on every port) the scan ports, ``scan_en``, ``test_mode`` and the resets have no arcs in the models, so the integrating design times shift on the routed netlist and SPEF with that constraint file. The functional and memory-test constraints hold ``scan_en`` at 0. The shift constraints hold only ``test_mode`` and leave ``scan_en`` free with the input delay of the other ports, so they time its buffer tree to every scan flop's select and every clock gate's test enable, as sign-off does at both corners.
 
 The clock tree path arcs of the clock pins carry no derate and serve ideal clocks only. The clock-to-output tables are indexed by the slew at the clock pin (0 to 320 ps) and by the total load on the output, which counts from the pin's own capacitance and spans up to 80 fF outside it. A timer interpolates between those points.
 

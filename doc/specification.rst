@@ -521,8 +521,10 @@ Modes
 mode       clocks                  held
 =========  ======================  ==========================================
 func       clk 1.0 ns, pclk 10 ns  test_mode 0, scan_en 0
-shift      both 10 ns              test_mode 1, scan_en 1
+shift      both 10 ns              test_mode 1
 bist       clk 1.0 ns, pclk 10 ns  test_mode 0, scan_en 0, BIST select 1
 =========  ======================  ==========================================
+
+The func and bist modes hold ``scan_en`` at 0 by case analysis. The shift mode leaves it free, with the input delay of the test ports at the 10 ns shift period, so sign-off times its buffer tree to every scan flop's select and every clock gate's test enable at both corners, and the hand-off shift constraints carry the same timing. The flow's own constraints time ``scan_en`` at the 1 ns functional clock with a multicycle of 10, which gives the same bound.
 
 Scan is mux-D with ASAP7 scan flops in 16 chains: 15 in ``clk`` and one in ``pclk``. Chains are stitched by location after the first placement and put in clock-leaf order once the tree is built, so that consecutive flops share a leaf where they can. No chain ends on a synchronizer's first stage. A chain's first and last flops are the registers of its scan ports, which are timed against the mean clock arrival like the stream ports' registers, so neither is a write-group register of a scan reorder, whose clock is delayed for the emit copy. Clock gates take ``scan_en`` on their test enable.
