@@ -1148,6 +1148,7 @@ module tb_hubli_tsd;
   task automatic test_registers();
     logic [31:0] image [8][3];
     logic [31:0] rdata;
+    logic [31:0] result;
     logic [31:0] value;
     logic [31:0] word_a [8];
     logic [31:0] word_b [8];
@@ -1178,6 +1179,9 @@ module tb_hubli_tsd;
     apb_write(BIST_START, 32'h1, 4'he);
     wait_cycles(200);
     apb_check(BIST_RESULT, 32'h0, "after writes that start nothing");
+
+    // the memory test runs before anything is committed, and clears the snapshot
+    failing_memory_test(result);
 
     // segment registers with byte strobes
     for (int s = 0; s < 8; s++) begin
@@ -1294,8 +1298,8 @@ module tb_hubli_tsd;
     apb_check(SEG_STEP + 16 * 5, image[5][0], "after a refused write");
     apb_check(SEG_RD + 16 * 2, image[2][2], "after a refused write");
     apb_check(SNAPSHOT + 32 * 28 + 28, {8'd28, 8'd7, 16'hc0de}, "after a refused write");
-    apb_check(STATUS, STATUS_IDLE, "at the end");
-    result_across_resets();
+    apb_check(STATUS, STATUS_IDLE | STATUS_BIST_DONE, "at the end");
+    result_across_resets(result);
     resets_in_test_mode();
   endtask
 
@@ -1377,11 +1381,10 @@ module tb_hubli_tsd;
     end
   endtask
 
-  // a failing memory test, then each reset alone
-  task automatic result_across_resets();
+  // memory test with the planted faults
+  task automatic failing_memory_test(output logic [31:0] full);
     logic [31:0] expected;
     logic [31:0] expected_fall;
-    logic [31:0] full;
     logic [31:0] rdata;
 
     planted("macro_fault", expected);
@@ -1389,12 +1392,16 @@ module tb_hubli_tsd;
     expected |= expected_fall;
     full = RESULT_DONE | expected;
 
-    // failing memory test
     apb_write(BIST_START, 32'h1);
     apb_poll(BIST_RESULT, RESULT_DONE, RESULT_DONE, rdata);
     if ((rdata & (RESULT_BUSY | RESULT_DONE | 32'h3fff)) != full) begin
       fail($sformatf("BIST result %08h, expected done with fail bits %04h", rdata, expected));
     end
+  endtask
+
+  // result of the failing memory test across each reset alone
+  task automatic result_across_resets(input logic [31:0] full);
+    logic [31:0] rdata;
 
     // APB resets alone, a long one and one that spans a single edge
     result_after_apb_reset(5, full);
