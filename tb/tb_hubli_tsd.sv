@@ -44,6 +44,7 @@ module tb_hubli_tsd;
 
   localparam logic [31:0] STATUS_IDLE = 32'h01;
   localparam logic [31:0] STATUS_FRAME_OPEN = 32'h02;
+  localparam logic [31:0] STATUS_REBUILD = 32'h04;
   localparam logic [31:0] STATUS_BIST_DONE = 32'h10;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h20;
   localparam logic [31:0] RESULT_DONE = 32'h1_0000;
@@ -197,6 +198,7 @@ module tb_hubli_tsd;
 
   // apb
   logic apb_busy;
+  longint memory_test_cycles;
   int pclk_edges;
   int apb_last_edge;
 
@@ -952,6 +954,7 @@ module tb_hubli_tsd;
     if (watch_first_ready) begin
       fail("res_ready never rose after the core reset");
     end
+
   endtask
 
   task automatic test_reset_apb();
@@ -1049,6 +1052,7 @@ module tb_hubli_tsd;
 
   task automatic test_bist();
     logic [31:0] rdata;
+    logic [31:0] result;
 
     load_case("memory_test");
     run_group();
@@ -1069,10 +1073,9 @@ module tb_hubli_tsd;
     // idle after the frame's last block
     wait_sent(limit);
     apb_poll(STATUS, STATUS_IDLE | STATUS_FRAME_OPEN, STATUS_IDLE, rdata);
-    apb_write(BIST_START, 32'h1);
-    apb_poll(BIST_RESULT, RESULT_DONE, RESULT_DONE, rdata);
-    if ((rdata & (RESULT_BUSY | 32'h3fff)) != 32'h0) begin
-      fail($sformatf("BIST result %08h, expected done with no fail bit", rdata));
+    memory_test(result);
+    if ((result & (RESULT_BUSY | 32'h3fff)) != 32'h0) begin
+      fail($sformatf("BIST result %08h, expected done with no fail bit", result));
     end
     apb_check(STATUS, STATUS_IDLE | STATUS_BIST_DONE, "after BIST");
     for (int j = 0; j < 8; j++) begin
@@ -1080,11 +1083,47 @@ module tb_hubli_tsd;
     end
     apb_check(SNAPSHOT + 4, 32'h0, "after BIST");
 
-    // snapshot written again, then the next frame
+    // snapshot written again and committed, the next frame's start held back
+    hold = limit;
     run_group();
+    start_with_commit_set(result);
+    for (int j = 0; j < 8; j++) begin
+      apb_check(SNAPSHOT + 32 * 27 + 4 * j, written(SNAPSHOT + 32 * 27 + 4 * j), "after a start with COMMIT set");
+    end
+    apb_check(SNAPSHOT + 4, written(SNAPSHOT + 4), "after a start with COMMIT set");
+    hold = FOREVER;
     wait_sent(limit);
     run_group();
     finish_case();
+  endtask
+
+  task automatic memory_test(output logic [31:0] rdata);
+    longint first;
+    first = cycle;
+    apb_write(BIST_START, 32'h1);
+    apb_poll(BIST_RESULT, RESULT_DONE, RESULT_DONE, rdata);
+    memory_test_cycles = cycle - first;
+    $display("memory test done after %0d cycles", memory_test_cycles);
+  endtask
+
+  // A memory-test start while COMMIT is set must be refused, or the test would clear the committed snapshot
+  // before the frame start rebuilds from it. Writes that leave bit 0 clear start nothing and complete normally.
+  task automatic start_with_commit_set(input logic [31:0] result);
+    logic [31:0] status;
+    apb_check(COMMIT, 32'h1, "before a memory-test start");
+    apb_read(STATUS, status);
+    if ((status & (STATUS_IDLE | STATUS_FRAME_OPEN | STATUS_REBUILD)) != STATUS_IDLE) begin
+      fail($sformatf("STATUS %08h before a memory-test start with COMMIT set, expected the unit idle and no frame open", status));
+    end
+    apb_write(BIST_START, 32'hffff_fffe);
+    apb_write(BIST_START, 32'h1, 4'he);
+    bist_refused("with COMMIT set");
+
+    // wait out a whole memory test before looking at what it would have cleared
+    wait_cycles(memory_test_cycles + 200);
+    apb_check(BIST_RESULT, result, "after a start with COMMIT set");
+    apb_check(STATUS, status, "after a start with COMMIT set");
+    apb_check(COMMIT, 32'h1, "after a start with COMMIT set");
   endtask
 
   // fail bit of a macro by the name that +macro_fault gives it, or -1
@@ -1299,6 +1338,18 @@ module tb_hubli_tsd;
     apb_check(SEG_RD + 16 * 2, image[2][2], "after a refused write");
     apb_check(SNAPSHOT + 32 * 28 + 28, {8'd28, 8'd7, 16'hc0de}, "after a refused write");
     apb_check(STATUS, STATUS_IDLE | STATUS_BIST_DONE, "at the end");
+
+    // memory-test start refused with COMMIT set
+    start_with_commit_set(result);
+    for (int w = 28; w < 32; w++) begin
+      for (int j = 0; j < 8; j++) begin
+        apb_check(SNAPSHOT + 32 * w + 4 * j, {8'(w), 8'(j), 16'hc0de}, "after a start with COMMIT set");
+      end
+    end
+    for (int j = 0; j < 8; j++) begin
+      apb_check(SNAPSHOT + 32 * 62 + 4 * j, word_b[j], "after a start with COMMIT set");
+    end
+
     result_across_resets(result);
     resets_in_test_mode();
   endtask
@@ -1392,8 +1443,7 @@ module tb_hubli_tsd;
     expected |= expected_fall;
     full = RESULT_DONE | expected;
 
-    apb_write(BIST_START, 32'h1);
-    apb_poll(BIST_RESULT, RESULT_DONE, RESULT_DONE, rdata);
+    memory_test(rdata);
     if ((rdata & (RESULT_BUSY | RESULT_DONE | 32'h3fff)) != full) begin
       fail($sformatf("BIST result %08h, expected done with fail bits %04h", rdata, expected));
     end
