@@ -28,6 +28,7 @@ module tb_hubli_tsd;
   localparam int POLL_LIMIT = 4000;
   localparam int RETRY_LIMIT = 4000;
   localparam int START_HOLD_CYCLES = 2000;
+  localparam int REBUILD_CYCLES = 7033;
   localparam int ERROR_LIMIT = 40;
 
   localparam logic [11:0] ID = 12'h000;
@@ -1035,6 +1036,85 @@ module tb_hubli_tsd;
       apb_check(SNAPSHOT + 32 * 40 + 4 * j, 32'h0, "staging after APB reset");
     end
     apb_check(SNAPSHOT + 32 * 40 + 28, 32'h5a5a_0f0f, "staging after APB reset");
+
+    wait_sent(limit);
+    run_group();
+    finish_case();
+    commit_across_apb_reset();
+  endtask
+
+  // The case is played as two frames of the same settings. An APB reset in frame one's rebuild withdraws the
+  // commit that its start copied, and firmware commits frame two's settings before the rebuild ends. The end of
+  // the rebuild must leave that commit for frame two's start.
+  task automatic commit_across_apb_reset();
+    int frame_beats;
+    int frame_expect;
+    int waited;
+    logic [31:0] rdata;
+
+    load_case("ramp");
+    frame_beats = stream_count;
+    frame_expect = expect_count;
+    if (2 * stream_count > STREAM_DEPTH || 2 * expect_count > EXPECT_DEPTH) begin
+      fail($sformatf("case %s played twice is larger than the bench's arrays", case_name));
+      finish_run();
+    end
+    for (int i = 0; i < frame_beats; i++) begin
+      stream[frame_beats + i] = stream[i];
+    end
+    for (int i = 0; i < frame_expect; i++) begin
+      expect_beats[frame_expect + i] = expect_beats[i];
+    end
+    stream_count = 2 * frame_beats;
+    expect_count = 2 * frame_expect;
+    run_group();
+    limit = stream_count;
+
+    // APB reset about 1,000 cycles into frame one's rebuild
+    apb_poll(STATUS, STATUS_REBUILD, STATUS_REBUILD, rdata);
+    wait_cycles(1000);
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    #(2.7);
+    presetn = 1'b0;
+    repeat (6) @(posedge pclk);
+    #(2.7);
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+    apb_busy = 1'b0;
+
+    // frame two's settings
+    for (int s = 0; s < 8; s++) begin
+      for (int r = 0; r < 3; r++) begin
+        apb_write(SEG_STEP + 16 * s + 4 * r, written(SEG_STEP + 16 * s + 4 * r));
+      end
+    end
+    apb_write(COMMIT, 32'h1);
+    apb_check(COMMIT, 32'h1, "after frame two's commit");
+    apb_read(STATUS, rdata);
+    if ((rdata & STATUS_REBUILD) == 0) begin
+      fail($sformatf("frame one's rebuild ended before frame two's settings were committed (STATUS %08h)", rdata));
+    end
+
+    // the rebuild's end clears nothing
+    apb_poll(STATUS, STATUS_REBUILD, 32'h0, rdata);
+    wait_cycles(100);
+    apb_check(COMMIT, 32'h1, "after frame one's rebuild, before frame two's start");
+
+    // frame two's start is taken once frame one has left, and its rebuild's end clears the commit
+    while (expect_index < frame_expect) @(negedge clk);
+    waited = 0;
+    while (sent < frame_beats + 2 && waited < 2 * REBUILD_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (sent < frame_beats + 2) begin
+      apb_read(COMMIT, rdata);
+      fail($sformatf("frame two's start still held %0d cycles after frame one left, COMMIT reads %08h",
+                     waited, rdata));
+      finish_run();
+    end
+    apb_poll(COMMIT, 32'h1, 32'h0, rdata);
 
     wait_sent(limit);
     run_group();
