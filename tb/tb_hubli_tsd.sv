@@ -956,6 +956,129 @@ module tb_hubli_tsd;
       fail("res_ready never rose after the core reset");
     end
 
+    // requests caught by a core reset, with the unit idle and COMMIT clear
+    apb_poll(STATUS, STATUS_IDLE | STATUS_FRAME_OPEN, STATUS_IDLE, rdata);
+    apb_check(COMMIT, 32'h0, "before the requests caught by a core reset");
+    bist_caught(0, 7);
+    snapshot_caught(0, 7);
+    bist_caught(0, 3);
+    snapshot_caught(0, 12);
+    bist_caught(1, 12);
+    snapshot_caught(2, 3);
+    bist_caught(3, 5);
+    snapshot_caught(4, 8);
+    bist_caught(5, 10);
+    snapshot_caught(6, 5);
+    bist_caught(6, 3);
+    snapshot_caught(6, 12);
+  endtask
+
+  // A write whose setup phase meets a core reset. The reset falls just after clk edge offset, counted from the first
+  // clk edge after the setup phase begins, and lasts length clk cycles. Up to offset 6 it takes effect before the
+  // request can reach the core side, so the write must complete with pslverr and have no effect. A few offsets later
+  // the core side can perform the write before its reset and the write still completes with pslverr.
+  task automatic write_across_core_reset(input logic [11:0] address, input logic [31:0] data, input int offset,
+                                         input int length, output logic error);
+    int waits;
+    while (apb_busy) @(negedge pclk);
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    #(APB_SKEW_NS);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = data;
+    apb_pstrb = 4'hF;
+    fork
+      begin
+        repeat (offset + 1) @(posedge clk);
+        #(period_ns * 0.1);
+        rst_n = 1'b0;
+        repeat (length) @(posedge clk);
+        #(period_ns * 0.1);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge pclk);
+        #(APB_SKEW_NS);
+        apb_penable = 1'b1;
+        waits = 0;
+        forever begin
+          @(posedge pclk);
+          if (apb_pready) begin
+            break;
+          end
+          waits++;
+          if (waits > APB_WAIT_LIMIT) begin
+            fail($sformatf("APB access to %03h across a core reset did not complete in %0d pclk cycles", address, APB_WAIT_LIMIT));
+            finish_run();
+          end
+        end
+        error = apb_pslverr;
+        #(APB_SKEW_NS);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+      end
+    join
+    apb_busy = 1'b0;
+    apb_last_edge = pclk_edges;
+    last_progress = cycle;
+  endtask
+
+  task automatic bist_caught(input int offset, input int length);
+    string what;
+    logic error;
+    logic [31:0] rdata;
+    what = $sformatf("BIST start caught by a core reset of %0d cycles at offset %0d", length, offset);
+    write_across_core_reset(BIST_START, 32'h1, offset, length, error);
+    apb_poll(STATUS, STATUS_CORE_RESET, 32'h0, rdata);
+    if (!error) begin
+      fail($sformatf("%s completed without pslverr", what));
+    end
+
+    // the core reset cleared the last result, and no memory test may follow
+    wait_cycles(100);
+    apb_read(BIST_RESULT, rdata);
+    if (rdata !== 32'h0) begin
+      fail($sformatf("%s: BIST_RESULT reads %08h, expected 00000000", what, rdata));
+      apb_poll(BIST_RESULT, RESULT_BUSY, 32'h0, rdata);
+    end
+    snapshot_kept(what);
+  endtask
+
+  // slices 0 to 6 are staged with new data, so that slice 7 would change the whole word
+  task automatic snapshot_caught(input int offset, input int length);
+    string what;
+    logic error;
+    logic [31:0] rdata;
+    what = $sformatf("snapshot write of slice 7 caught by a core reset of %0d cycles at offset %0d", length, offset);
+    for (int j = 0; j < 7; j++) begin
+      apb_write(SNAPSHOT + 32 * 27 + 4 * j, ~written(SNAPSHOT + 32 * 27 + 4 * j));
+    end
+    write_across_core_reset(SNAPSHOT + 32 * 27 + 28, ~written(SNAPSHOT + 32 * 27 + 28), offset, length, error);
+    apb_poll(STATUS, STATUS_CORE_RESET, 32'h0, rdata);
+    if (!error) begin
+      fail($sformatf("%s completed without pslverr", what));
+    end
+    snapshot_kept(what);
+  endtask
+
+  // word 27 as the case wrote it, written again after a failure so that the next request starts from it
+  task automatic snapshot_kept(input string what);
+    logic [255:0] word;
+    logic [255:0] expected;
+    for (int j = 0; j < 8; j++) begin
+      apb_read(SNAPSHOT + 32 * 27 + 4 * j, word[32 * j +: 32]);
+      expected[32 * j +: 32] = written(SNAPSHOT + 32 * 27 + 4 * j);
+    end
+    if (word !== expected) begin
+      fail($sformatf("%s: snapshot word 27 reads %064h, expected %064h", what, word, expected));
+      for (int j = 0; j < 8; j++) begin
+        apb_write(SNAPSHOT + 32 * 27 + 4 * j, expected[32 * j +: 32]);
+      end
+    end
   endtask
 
   task automatic test_reset_apb();
