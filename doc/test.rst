@@ -116,8 +116,8 @@ plusarg                fault                                                    
 ``test=bist_fault`` plants the rising fault in store bank C2, the snapshot and the table of lane 2, plays the case
 ``small`` to show that traffic is unaffected, and expects fail bits 4, 7 and 10. ``test=registers`` plants the
 falling fault in the snapshot and the table of lane 3, so that the snapshot fails only in the compare of an all-ones
-word. After its register checks it runs the memory test, expects fail bits 7 and 11, and reads ``BIST_RESULT``
-across each reset alone.
+word. It runs the memory test before it first sets ``COMMIT``, as firmware must, and expects fail bits 7 and 11.
+After its register checks, with ``COMMIT`` set, it reads ``BIST_RESULT`` across each reset alone.
 
 ==========================================  ================================================================
 step                                        expected
@@ -139,6 +139,34 @@ copies hold the result again, and never a part of it. A core reset clears the re
 every earlier beat has left and then releases it as the start is set up, so that the start reaches the core just
 after the header has closed the frame. The unit holds the block until its edge beat has been transferred, so the start
 must complete with ``apb_pslverr`` and ``BIST_RESULT`` must read 0.
+
+Commit and requests across resets
+---------------------------------
+
+Three steps check the handshakes of the APB registers where a reset or a memory-test start meets a commit or a
+request to the core.
+
+======================  ============================================================  ================================
+run                     stimulus                                                      expected
+======================  ============================================================  ================================
+``test=bist``,          a memory-test start with ``COMMIT`` set and the unit idle      ``apb_pslverr``; after a whole
+``test=registers``      (in ``test=bist`` the next frame's start is held meanwhile)    test's length ``BIST_RESULT``,
+                                                                                       ``STATUS``, ``COMMIT`` and the
+                                                                                       snapshot read as before; the
+                                                                                       frame is decided correctly
+``test=reset_apb``      ``ramp`` played as two frames, ``presetn`` low for six         ``COMMIT`` reads 1 after frame
+                        ``pclk`` cycles about 1,000 cycles into frame one's rebuild,   one's rebuild, frame two's start
+                        then frame two's segments and ``COMMIT`` written before the    clears it, and both frames'
+                        rebuild ends                                                   beats match
+``test=reset_core``     a BIST start or a slice-7 snapshot write whose setup phase     ``apb_pslverr``, ``BIST_RESULT``
+                        meets a core reset of 3 to 12 cycles, falling 0 to 6 ``clk``   reads 0 and snapshot word 27
+                        edges after the first edge of the setup phase                  is unchanged
+======================  ============================================================  ================================
+
+Writes of ``BIST_START`` that leave bit 0 clear complete without an error while ``COMMIT`` is set. In
+``test=reset_core`` the reset takes effect before the request can reach the core side at every offset used. At
+offsets of 8 to 13 edges the core side can perform a snapshot write before its reset, and the write then completes
+with ``apb_pslverr`` although the word was written. That window is known and is not checked.
 
 Contexts of intra blocks
 ------------------------
