@@ -28,6 +28,7 @@ module tb_hubli_tsd;
   localparam int POLL_LIMIT = 4000;
   localparam int RETRY_LIMIT = 4000;
   localparam int START_HOLD_CYCLES = 2000;
+  localparam int REBUILD_CYCLES = 7033;
   localparam int ERROR_LIMIT = 40;
 
   localparam logic [11:0] ID = 12'h000;
@@ -44,6 +45,7 @@ module tb_hubli_tsd;
 
   localparam logic [31:0] STATUS_IDLE = 32'h01;
   localparam logic [31:0] STATUS_FRAME_OPEN = 32'h02;
+  localparam logic [31:0] STATUS_REBUILD = 32'h04;
   localparam logic [31:0] STATUS_BIST_DONE = 32'h10;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h20;
   localparam logic [31:0] RESULT_DONE = 32'h1_0000;
@@ -197,6 +199,7 @@ module tb_hubli_tsd;
 
   // apb
   logic apb_busy;
+  longint memory_test_cycles;
   int pclk_edges;
   int apb_last_edge;
 
@@ -952,6 +955,130 @@ module tb_hubli_tsd;
     if (watch_first_ready) begin
       fail("res_ready never rose after the core reset");
     end
+
+    // requests caught by a core reset, with the unit idle and COMMIT clear
+    apb_poll(STATUS, STATUS_IDLE | STATUS_FRAME_OPEN, STATUS_IDLE, rdata);
+    apb_check(COMMIT, 32'h0, "before the requests caught by a core reset");
+    bist_caught(0, 7);
+    snapshot_caught(0, 7);
+    bist_caught(0, 3);
+    snapshot_caught(0, 12);
+    bist_caught(1, 12);
+    snapshot_caught(2, 3);
+    bist_caught(3, 5);
+    snapshot_caught(4, 8);
+    bist_caught(5, 10);
+    snapshot_caught(6, 5);
+    bist_caught(6, 3);
+    snapshot_caught(6, 12);
+  endtask
+
+  // A write whose setup phase meets a core reset. The reset falls just after clk edge offset, counted from the first
+  // clk edge after the setup phase begins, and lasts length clk cycles. Up to offset 6 it takes effect before the
+  // request can reach the core side, so the write must complete with pslverr and have no effect. A few offsets later
+  // the core side can perform the write before its reset and the write still completes with pslverr.
+  task automatic write_across_core_reset(input logic [11:0] address, input logic [31:0] data, input int offset,
+                                         input int length, output logic error);
+    int waits;
+    while (apb_busy) @(negedge pclk);
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    #(APB_SKEW_NS);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = data;
+    apb_pstrb = 4'hF;
+    fork
+      begin
+        repeat (offset + 1) @(posedge clk);
+        #(period_ns * 0.1);
+        rst_n = 1'b0;
+        repeat (length) @(posedge clk);
+        #(period_ns * 0.1);
+        rst_n = 1'b1;
+      end
+      begin
+        @(posedge pclk);
+        #(APB_SKEW_NS);
+        apb_penable = 1'b1;
+        waits = 0;
+        forever begin
+          @(posedge pclk);
+          if (apb_pready) begin
+            break;
+          end
+          waits++;
+          if (waits > APB_WAIT_LIMIT) begin
+            fail($sformatf("APB access to %03h across a core reset did not complete in %0d pclk cycles", address, APB_WAIT_LIMIT));
+            finish_run();
+          end
+        end
+        error = apb_pslverr;
+        #(APB_SKEW_NS);
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+      end
+    join
+    apb_busy = 1'b0;
+    apb_last_edge = pclk_edges;
+    last_progress = cycle;
+  endtask
+
+  task automatic bist_caught(input int offset, input int length);
+    string what;
+    logic error;
+    logic [31:0] rdata;
+    what = $sformatf("BIST start caught by a core reset of %0d cycles at offset %0d", length, offset);
+    write_across_core_reset(BIST_START, 32'h1, offset, length, error);
+    apb_poll(STATUS, STATUS_CORE_RESET, 32'h0, rdata);
+    if (!error) begin
+      fail($sformatf("%s completed without pslverr", what));
+    end
+
+    // the core reset cleared the last result, and no memory test may follow
+    wait_cycles(100);
+    apb_read(BIST_RESULT, rdata);
+    if (rdata !== 32'h0) begin
+      fail($sformatf("%s: BIST_RESULT reads %08h, expected 00000000", what, rdata));
+      apb_poll(BIST_RESULT, RESULT_BUSY, 32'h0, rdata);
+    end
+    snapshot_kept(what);
+  endtask
+
+  // slices 0 to 6 are staged with new data, so that slice 7 would change the whole word
+  task automatic snapshot_caught(input int offset, input int length);
+    string what;
+    logic error;
+    logic [31:0] rdata;
+    what = $sformatf("snapshot write of slice 7 caught by a core reset of %0d cycles at offset %0d", length, offset);
+    for (int j = 0; j < 7; j++) begin
+      apb_write(SNAPSHOT + 32 * 27 + 4 * j, ~written(SNAPSHOT + 32 * 27 + 4 * j));
+    end
+    write_across_core_reset(SNAPSHOT + 32 * 27 + 28, ~written(SNAPSHOT + 32 * 27 + 28), offset, length, error);
+    apb_poll(STATUS, STATUS_CORE_RESET, 32'h0, rdata);
+    if (!error) begin
+      fail($sformatf("%s completed without pslverr", what));
+    end
+    snapshot_kept(what);
+  endtask
+
+  // word 27 as the case wrote it, written again after a failure so that the next request starts from it
+  task automatic snapshot_kept(input string what);
+    logic [255:0] word;
+    logic [255:0] expected;
+    for (int j = 0; j < 8; j++) begin
+      apb_read(SNAPSHOT + 32 * 27 + 4 * j, word[32 * j +: 32]);
+      expected[32 * j +: 32] = written(SNAPSHOT + 32 * 27 + 4 * j);
+    end
+    if (word !== expected) begin
+      fail($sformatf("%s: snapshot word 27 reads %064h, expected %064h", what, word, expected));
+      for (int j = 0; j < 8; j++) begin
+        apb_write(SNAPSHOT + 32 * 27 + 4 * j, expected[32 * j +: 32]);
+      end
+    end
   endtask
 
   task automatic test_reset_apb();
@@ -1036,6 +1163,85 @@ module tb_hubli_tsd;
     wait_sent(limit);
     run_group();
     finish_case();
+    commit_across_apb_reset();
+  endtask
+
+  // The case is played as two frames of the same settings. An APB reset in frame one's rebuild withdraws the
+  // commit that its start copied, and firmware commits frame two's settings before the rebuild ends. The end of
+  // the rebuild must leave that commit for frame two's start.
+  task automatic commit_across_apb_reset();
+    int frame_beats;
+    int frame_expect;
+    int waited;
+    logic [31:0] rdata;
+
+    load_case("ramp");
+    frame_beats = stream_count;
+    frame_expect = expect_count;
+    if (2 * stream_count > STREAM_DEPTH || 2 * expect_count > EXPECT_DEPTH) begin
+      fail($sformatf("case %s played twice is larger than the bench's arrays", case_name));
+      finish_run();
+    end
+    for (int i = 0; i < frame_beats; i++) begin
+      stream[frame_beats + i] = stream[i];
+    end
+    for (int i = 0; i < frame_expect; i++) begin
+      expect_beats[frame_expect + i] = expect_beats[i];
+    end
+    stream_count = 2 * frame_beats;
+    expect_count = 2 * frame_expect;
+    run_group();
+    limit = stream_count;
+
+    // APB reset about 1,000 cycles into frame one's rebuild
+    apb_poll(STATUS, STATUS_REBUILD, STATUS_REBUILD, rdata);
+    wait_cycles(1000);
+    apb_busy = 1'b1;
+    @(posedge pclk);
+    #(2.7);
+    presetn = 1'b0;
+    repeat (6) @(posedge pclk);
+    #(2.7);
+    presetn = 1'b1;
+    repeat (3) @(posedge pclk);
+    apb_busy = 1'b0;
+
+    // frame two's settings
+    for (int s = 0; s < 8; s++) begin
+      for (int r = 0; r < 3; r++) begin
+        apb_write(SEG_STEP + 16 * s + 4 * r, written(SEG_STEP + 16 * s + 4 * r));
+      end
+    end
+    apb_write(COMMIT, 32'h1);
+    apb_check(COMMIT, 32'h1, "after frame two's commit");
+    apb_read(STATUS, rdata);
+    if ((rdata & STATUS_REBUILD) == 0) begin
+      fail($sformatf("frame one's rebuild ended before frame two's settings were committed (STATUS %08h)", rdata));
+    end
+
+    // the rebuild's end clears nothing
+    apb_poll(STATUS, STATUS_REBUILD, 32'h0, rdata);
+    wait_cycles(100);
+    apb_check(COMMIT, 32'h1, "after frame one's rebuild, before frame two's start");
+
+    // frame two's start is taken once frame one has left, and its rebuild's end clears the commit
+    while (expect_index < frame_expect) @(negedge clk);
+    waited = 0;
+    while (sent < frame_beats + 2 && waited < 2 * REBUILD_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (sent < frame_beats + 2) begin
+      apb_read(COMMIT, rdata);
+      fail($sformatf("frame two's start still held %0d cycles after frame one left, COMMIT reads %08h",
+                     waited, rdata));
+      finish_run();
+    end
+    apb_poll(COMMIT, 32'h1, 32'h0, rdata);
+
+    wait_sent(limit);
+    run_group();
+    finish_case();
   endtask
 
   task automatic bist_refused(input string when);
@@ -1049,6 +1255,7 @@ module tb_hubli_tsd;
 
   task automatic test_bist();
     logic [31:0] rdata;
+    logic [31:0] result;
 
     load_case("memory_test");
     run_group();
@@ -1069,10 +1276,9 @@ module tb_hubli_tsd;
     // idle after the frame's last block
     wait_sent(limit);
     apb_poll(STATUS, STATUS_IDLE | STATUS_FRAME_OPEN, STATUS_IDLE, rdata);
-    apb_write(BIST_START, 32'h1);
-    apb_poll(BIST_RESULT, RESULT_DONE, RESULT_DONE, rdata);
-    if ((rdata & (RESULT_BUSY | 32'h3fff)) != 32'h0) begin
-      fail($sformatf("BIST result %08h, expected done with no fail bit", rdata));
+    memory_test(result);
+    if ((result & (RESULT_BUSY | 32'h3fff)) != 32'h0) begin
+      fail($sformatf("BIST result %08h, expected done with no fail bit", result));
     end
     apb_check(STATUS, STATUS_IDLE | STATUS_BIST_DONE, "after BIST");
     for (int j = 0; j < 8; j++) begin
@@ -1080,11 +1286,47 @@ module tb_hubli_tsd;
     end
     apb_check(SNAPSHOT + 4, 32'h0, "after BIST");
 
-    // snapshot written again, then the next frame
+    // snapshot written again and committed, the next frame's start held back
+    hold = limit;
     run_group();
+    start_with_commit_set(result);
+    for (int j = 0; j < 8; j++) begin
+      apb_check(SNAPSHOT + 32 * 27 + 4 * j, written(SNAPSHOT + 32 * 27 + 4 * j), "after a start with COMMIT set");
+    end
+    apb_check(SNAPSHOT + 4, written(SNAPSHOT + 4), "after a start with COMMIT set");
+    hold = FOREVER;
     wait_sent(limit);
     run_group();
     finish_case();
+  endtask
+
+  task automatic memory_test(output logic [31:0] rdata);
+    longint first;
+    first = cycle;
+    apb_write(BIST_START, 32'h1);
+    apb_poll(BIST_RESULT, RESULT_DONE, RESULT_DONE, rdata);
+    memory_test_cycles = cycle - first;
+    $display("memory test done after %0d cycles", memory_test_cycles);
+  endtask
+
+  // A memory-test start while COMMIT is set must be refused, or the test would clear the committed snapshot
+  // before the frame start rebuilds from it. Writes that leave bit 0 clear start nothing and complete normally.
+  task automatic start_with_commit_set(input logic [31:0] result);
+    logic [31:0] status;
+    apb_check(COMMIT, 32'h1, "before a memory-test start");
+    apb_read(STATUS, status);
+    if ((status & (STATUS_IDLE | STATUS_FRAME_OPEN | STATUS_REBUILD)) != STATUS_IDLE) begin
+      fail($sformatf("STATUS %08h before a memory-test start with COMMIT set, expected the unit idle and no frame open", status));
+    end
+    apb_write(BIST_START, 32'hffff_fffe);
+    apb_write(BIST_START, 32'h1, 4'he);
+    bist_refused("with COMMIT set");
+
+    // wait out a whole memory test before looking at what it would have cleared
+    wait_cycles(memory_test_cycles + 200);
+    apb_check(BIST_RESULT, result, "after a start with COMMIT set");
+    apb_check(STATUS, status, "after a start with COMMIT set");
+    apb_check(COMMIT, 32'h1, "after a start with COMMIT set");
   endtask
 
   // fail bit of a macro by the name that +macro_fault gives it, or -1
@@ -1148,6 +1390,7 @@ module tb_hubli_tsd;
   task automatic test_registers();
     logic [31:0] image [8][3];
     logic [31:0] rdata;
+    logic [31:0] result;
     logic [31:0] value;
     logic [31:0] word_a [8];
     logic [31:0] word_b [8];
@@ -1178,6 +1421,9 @@ module tb_hubli_tsd;
     apb_write(BIST_START, 32'h1, 4'he);
     wait_cycles(200);
     apb_check(BIST_RESULT, 32'h0, "after writes that start nothing");
+
+    // the memory test runs before anything is committed, and clears the snapshot
+    failing_memory_test(result);
 
     // segment registers with byte strobes
     for (int s = 0; s < 8; s++) begin
@@ -1294,8 +1540,20 @@ module tb_hubli_tsd;
     apb_check(SEG_STEP + 16 * 5, image[5][0], "after a refused write");
     apb_check(SEG_RD + 16 * 2, image[2][2], "after a refused write");
     apb_check(SNAPSHOT + 32 * 28 + 28, {8'd28, 8'd7, 16'hc0de}, "after a refused write");
-    apb_check(STATUS, STATUS_IDLE, "at the end");
-    result_across_resets();
+    apb_check(STATUS, STATUS_IDLE | STATUS_BIST_DONE, "at the end");
+
+    // memory-test start refused with COMMIT set
+    start_with_commit_set(result);
+    for (int w = 28; w < 32; w++) begin
+      for (int j = 0; j < 8; j++) begin
+        apb_check(SNAPSHOT + 32 * w + 4 * j, {8'(w), 8'(j), 16'hc0de}, "after a start with COMMIT set");
+      end
+    end
+    for (int j = 0; j < 8; j++) begin
+      apb_check(SNAPSHOT + 32 * 62 + 4 * j, word_b[j], "after a start with COMMIT set");
+    end
+
+    result_across_resets(result);
     resets_in_test_mode();
   endtask
 
@@ -1377,11 +1635,10 @@ module tb_hubli_tsd;
     end
   endtask
 
-  // a failing memory test, then each reset alone
-  task automatic result_across_resets();
+  // memory test with the planted faults
+  task automatic failing_memory_test(output logic [31:0] full);
     logic [31:0] expected;
     logic [31:0] expected_fall;
-    logic [31:0] full;
     logic [31:0] rdata;
 
     planted("macro_fault", expected);
@@ -1389,12 +1646,15 @@ module tb_hubli_tsd;
     expected |= expected_fall;
     full = RESULT_DONE | expected;
 
-    // failing memory test
-    apb_write(BIST_START, 32'h1);
-    apb_poll(BIST_RESULT, RESULT_DONE, RESULT_DONE, rdata);
+    memory_test(rdata);
     if ((rdata & (RESULT_BUSY | RESULT_DONE | 32'h3fff)) != full) begin
       fail($sformatf("BIST result %08h, expected done with fail bits %04h", rdata, expected));
     end
+  endtask
+
+  // result of the failing memory test across each reset alone
+  task automatic result_across_resets(input logic [31:0] full);
+    logic [31:0] rdata;
 
     // APB resets alone, a long one and one that spans a single edge
     result_after_apb_reset(5, full);
