@@ -113,6 +113,8 @@ def _plane(rng, width, height, style):
     kind, _, argument = style.partition(":")
     if kind == "zero":
         return [[0] * width for _ in range(height)]
+    if kind == "level":
+        return [[int(argument)] * width for _ in range(height)]
     if kind == "noise":
         amplitude = int(argument)
         return [[rng.randint(-amplitude, amplitude) for _ in range(width)] for _ in range(height)]
@@ -616,8 +618,44 @@ def require_ramp_end_of_block(trace):
         raise RuntimeError(f"luma end of block of the ramp {ends}, expected 472")
 
 
+# Blocks in segments 0 and 6 never skip, so a zero residual is coded as A or B with eob 0 in every transform block,
+# and VP9 stores such a block with skip set. The blocks right of and below them read that flag in their skip and
+# transform-size contexts, within the superblock and from the superblock above. A residual of 1 codes one DC token
+# in candidate A and none in B, and the two segments' rdmult make one such block choose B and the other A.
+def eob_zero():
+    rng = random.Random(1301)
+    triples = [tuple(rng.randint(1, 255) for _ in range(3)) for _ in range(264)]
+    side = model.SideProbs([30, 128, 230], [[60], [190]], [[50, 90], [180, 140]], [[70, 100, 120], [170, 150, 200]])
+    coded = model.Segment.from_steps(24, 28, 700, 3, 0)
+    segments = [model.Segment.from_steps(200, 240, 4000, 3, 2), coded, coded, coded, coded,
+                model.Segment.from_steps(4, 4, 1000, 3, 0), model.Segment.from_steps(200, 240, 700, 3, 2), coded]
+    settings = Settings(segments, model.encode_snapshot(triples, side))
+
+    top = superblock("SSNNNNSNNNNSNNNNSNNNN", segment=5, style="noise:255")
+    for index, max_tx in ((0, 3), (2, 1), (6, 3), (10, 1), (11, 2), (14, 2)):
+        top[index].segment, top[index].style, top[index].max_tx = 0, "zero", max_tx
+    top[5].segment, top[5].style = 0, "level:1"
+    top[13].segment, top[13].style = 6, "level:1"
+    for index in (3, 9, 12, 15):
+        top[index].segment, top[index].style = 1, rng.choice(["noise:24", "ramp", "tiles:8"])
+    below = superblock("SNNNN", segment=1, style="noise:60")
+    below[0].segment, below[0].style = 5, "noise:255"
+    return Case("eob_zero", 1302, settings, [Frame(1, 2, [top, below])], check=require_stored_skip)
+
+
+def require_stored_skip(trace):
+    choices = {entry.decision.choice for entry in trace if entry.decision.stored_skip}
+    if not {"A", "B"} <= choices:
+        raise RuntimeError(f"blocks stored with skip chose only {sorted(choices)}")
+    levels = [(entry.decision.choice, entry.decision.stored_skip) for entry in trace if entry.header.tag in (5, 13)]
+    if levels != [("B", 1), ("A", 0)]:
+        raise RuntimeError(f"blocks at level 1 chose and stored {levels}")
+    if not trace[0].decision.stored_skip or trace[1].decision.skip_ctx != 1:
+        raise RuntimeError(f"block 1 has skip context {trace[1].decision.skip_ctx}")
+
+
 CASES = {case.__name__: case for case in (workload, mixed, small, sizes, segments, frames, full_scale, memory_test,
-                                          core_reset, straddle, ramp, intra_rows)}
+                                          core_reset, straddle, ramp, intra_rows, eob_zero)}
 
 
 # files

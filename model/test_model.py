@@ -537,6 +537,26 @@ def test_skip_modes():
     assert results[2].choice == ("A" if costs["A"] <= costs["B"] else "B")
 
 
+def test_block_without_coefficients_is_stored_as_skip():
+    unit = model.Unit()
+    load(unit, uniform_snapshot(), model.Segment.from_steps(16, 16, 400, 3, 2))
+    unit.push(1, model.SuperblockStart(1, 1, 1).encode())
+    zero = ([[0] * 16 for _ in range(16)], [[0] * 8 for _ in range(8)], [[0] * 8 for _ in range(8)])
+    beats = []
+    for tag, x8 in ((0, 0), (1, 2)):
+        unit.push(1, model.BlockHeader(bsize=3, x8=x8, max_tx=1, tag=tag).encode())
+        for data in model.residual_beats(zero):
+            beats += unit.push(0, data)
+
+    first, second = (entry.decision for entry in unit.trace)
+    assert (first.choice, first.skip, first.stored_skip, first.tx) == ("A", 0, 1, 1)
+    assert beats[0] & 2 == 0
+    assert (second.skip_ctx, second.size_ctx) == (1, 1)
+    assert unit.contexts.above_skip[:4] == [1] * 4
+    assert unit.contexts.left_skip[:2] == [1] * 2
+    assert unit.contexts.above_tx[:4] == [1] * 4
+
+
 def test_rd_cost_saturates_rate():
     assert model.rd_cost(1 << 30, 5, 256) == (1 << 24) - 1 + 5
     assert model.decision_beat(1, 3, 0xFFFF, 1 << 30, 1 << 30) == 0xFFFFFFFFFFFFFFFE

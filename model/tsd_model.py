@@ -776,6 +776,7 @@ class Decision:
     dists: dict
     costs: dict
     candidate_rates: dict
+    stored_skip: int
 
     def beat(self, tag):
         return decision_beat(self.skip, self.tx, tag, self.rate, self.dist)
@@ -801,10 +802,14 @@ def decide(header, candidate_a, candidate_b, contexts, seg, side, sizes):
 
     if choice == "S":
         rate = 0 if seg.skip_mode == 1 else rates["S"]
-        decision = Decision("S", 1, sizes.tx_code, rate, dists["S"], skip_ctx, size_ctx, rates, dists, costs, walks)
+        decision = Decision("S", 1, sizes.tx_code, rate, dists["S"], skip_ctx, size_ctx, rates, dists, costs, walks, 1)
     else:
-        t = sizes.luma_a if choice == "A" else sizes.luma_b
-        decision = Decision(choice, 0, t, rates[choice], dists[choice], skip_ctx, size_ctx, rates, dists, costs, walks)
+        # A coded block without a nonzero coefficient goes into the contexts as skip. Every inter block here is 8x8
+        # or larger, which is where VP9 applies this.
+        chosen, t = (candidate_a, sizes.luma_a) if choice == "A" else (candidate_b, sizes.luma_b)
+        stored_skip = int(not any(block.nz for block in chosen.blocks))
+        decision = Decision(choice, 0, t, rates[choice], dists[choice], skip_ctx, size_ctx, rates, dists, costs, walks,
+                            stored_skip)
     return decision
 
 
@@ -816,7 +821,7 @@ def update_contexts(header, decision, contexts):
         contexts.write_block(header, zero_above, zero_left, 1, decision.tx)
     else:
         walk = decision.candidate_rates[decision.choice]
-        contexts.write_block(header, walk.above_nz, walk.left_nz, 0, decision.tx)
+        contexts.write_block(header, walk.above_nz, walk.left_nz, decision.stored_skip, decision.tx)
 
 
 # APB registers
