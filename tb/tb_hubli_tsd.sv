@@ -1488,7 +1488,10 @@ module tb_hubli_tsd;
       "mixed": test_mixed();
       "small": test_small();
       "sizes": test_sizes();
-      "segments": play_case("segments");
+      "segments": begin
+        play_case("segments", "eob_zero");
+        play_case("eob_zero");
+      end
       "frames": begin
         play_case("frames", "straddle");
         test_straddle();
