@@ -95,7 +95,7 @@ After power-up both resets are asserted together for at least four cycles of the
 Stream use
 ----------
 
-- Every superblock begins with a superblock start beat that carries the contexts along its top edge. They come from the edge beat that the unit sent for the superblock above. The first row of a frame uses zeros.
+- Every superblock begins with a superblock start beat that carries the contexts along its top edge. They come from the edge beat that the unit sent for the superblock above, whose nonzero flags, skip flags and transform sizes go into the start beat's fields of the same names. The first row of a frame uses zeros.
 - Intra blocks that another unit codes are sent as context-only headers in their place in the coding order, so that the contexts of the following inter blocks are right.
 - The first superblock of each frame (``first_of_frame``) is held until the previous frame has left the unit and firmware has set ``COMMIT``. The unit then copies the segment settings and rebuilds its cost tables from the snapshot. The specification (Throughput) gives the time of the rebuild and the distance between two superblocks across a frame start.
 - The last block of a frame sets ``last_of_frame``. Between frames, with the unit idle and ``COMMIT`` clear, the memory test may be started.

@@ -27,7 +27,7 @@ Residuals arrive on the 128-bit residual stream. A beat is transferred on a risi
 
 A block is either inter (residual follows, a decision is returned) or intra. Intra blocks are coded by another unit. Their header carries only the context information that the following blocks need, and no residual or decision follows. Prediction blocks must tile the superblock in VP9 partition order, and frames must be a whole number of superblocks wide and high. The unit does not check either rule.
 
-Decisions leave on the 64-bit decision stream, transferred on a rising ``clk`` edge at which ``dec_valid`` and ``dec_ready`` are both high. There is one decision beat for each inter block, in header order, and after the last block of each superblock one edge beat, which carries the nonzero flags along the superblock's bottom edge. Integration stores the edge beat for each superblock column and returns its flags in the start beat of the superblock below.
+Decisions leave on the 64-bit decision stream, transferred on a rising ``clk`` edge at which ``dec_valid`` and ``dec_ready`` are both high. There is one decision beat for each inter block, in header order, and after the last block of each superblock one edge beat, which carries the nonzero flags, skip flags and transform sizes along the superblock's bottom edge. Integration stores the edge beat for each superblock column and returns its fields in the start beat of the superblock below.
 
 Superblock start beat
 ~~~~~~~~~~~~~~~~~~~~~
@@ -150,7 +150,9 @@ bits         name        meaning
 [16:1]       nz_y        nonzero flags along the superblock's bottom edge, one per 4x4 luma column
 [24:17]      nz_u        the same for the 8 U columns
 [32:25]      nz_v        the same for V
-[63:33]      reserved    0
+[40:33]      skip        skip flag stored for each 8x8 column along the bottom edge
+[56:41]      tx          transform size stored for each 8x8 column, 2 bits each, column i at [42+2i:41+2i]
+[63:57]      reserved    0
 ===========  ==========  ============================================================
 
 Transform
@@ -294,7 +296,7 @@ After each block the contexts over its span are updated in header order:
 
 The skip flag that a block coded as A or B writes is 1 when every transform block of the chosen candidate, in all three planes, has eob 0, and 0 otherwise, as VP9 stores such a block (VP9 Bitstream and Decoding Process Specification, decode_block). The transform-size context of a later block therefore takes ``bmax`` for such a neighbour. The skip bit of the decision beat is 1 only when the skip option was chosen.
 
-After the last block of a superblock, the edge beat reports the above nonzero flags.
+After the last block of a superblock, the edge beat reports the above nonzero flags, skip flags and transform sizes, which are the contexts that the superblock below reads.
 
 Band-0 context
 ~~~~~~~~~~~~~~

@@ -166,7 +166,10 @@ run                     stimulus                                                
 Writes of ``BIST_START`` that leave bit 0 clear complete without an error while ``COMMIT`` is set. In
 ``test=reset_core`` the reset takes effect before the request can reach the core side at every offset used. At
 offsets of 8 to 13 edges the core side can perform a snapshot write before its reset, and the write then completes
-with ``apb_pslverr`` although the word was written. That window is known and is not checked.
+with ``apb_pslverr`` although the word was written. That window is known and is not checked. The two frames of
+``test=reset_apb`` carry the same settings, so the step catches a frame two that runs on cleared shadows or waits
+without end, but not one that keeps frame one's settings without a copy; only the clear of ``COMMIT`` at frame two's
+start speaks for that copy.
 
 Contexts of intra blocks
 ------------------------

@@ -325,11 +325,8 @@ class Builder:
         edge = self.expect[-1]
         if edge & 1 != 1:
             raise RuntimeError("superblock did not end with an edge beat")
-        contexts = self.unit.contexts
         nz = ((edge >> 1) & 0xFFFF, (edge >> 17) & 0xFF, (edge >> 25) & 0xFF)
-        skip = sum(bit << i for i, bit in enumerate(contexts.above_skip))
-        tx = sum(value << 2 * i for i, value in enumerate(contexts.above_tx))
-        return nz, skip, tx
+        return nz, (edge >> 33) & 0xFF, (edge >> 41) & 0xFFFF
 
 
 # coverage

@@ -568,7 +568,7 @@ def test_intra_block_writes_its_flags_and_ends_the_superblock():
     unit.push(1, model.SuperblockStart(1, 1, 1).encode())
     header = model.BlockHeader(kind=1, last_of_sb=1, bsize=9, skip=1, tx=3,
                                bottom_nz=(0x8001, 0x81, 0x42), right_nz=(0x1234, 0x56, 0x78))
-    assert unit.push(1, header.encode()) == [model.edge_beat(0x8001, 0x81, 0x42)]
+    assert unit.push(1, header.encode()) == [model.edge_beat(0x8001, 0x81, 0x42, 0xFF, 0xFFFF)]
     assert unit.contexts.left_nz[0] == [(0x1234 >> i) & 1 for i in range(16)]
     assert unit.contexts.above_skip == [1] * 8
     assert unit.contexts.left_tx == [3] * 8

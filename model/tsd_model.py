@@ -558,8 +558,8 @@ def decision_beat(skip, tx, tag, rate, dist):
     return skip << 1 | tx << 2 | tag << 4 | rate << 20 | dist << 42
 
 
-def edge_beat(nz_y, nz_u, nz_v):
-    return 1 | nz_y << 1 | nz_u << 17 | nz_v << 25
+def edge_beat(nz_y, nz_u, nz_v, skip=0, tx=0):
+    return 1 | nz_y << 1 | nz_u << 17 | nz_v << 25 | skip << 33 | tx << 41
 
 
 # candidates
@@ -691,7 +691,9 @@ class Contexts:
 
     def edge(self):
         flags = [sum(bit << i for i, bit in enumerate(plane)) for plane in self.above_nz]
-        return edge_beat(*flags)
+        skip = sum(bit << i for i, bit in enumerate(self.above_skip))
+        tx = sum(value << 2 * i for i, value in enumerate(self.above_tx))
+        return edge_beat(*flags, skip, tx)
 
 
 @dataclass

@@ -732,7 +732,7 @@ module tsd_decide (
     push_data[1] = option == OPTION_SKIP;
     push_data[0] = 1'b0;
     if (edge_pending) begin
-      push_data = {31'b0, above_v, above_u, above_y, 1'b1};
+      push_data = {7'b0, above_tx, above_skip, above_v, above_u, above_y, 1'b1};
     end
   end
 

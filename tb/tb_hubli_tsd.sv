@@ -207,7 +207,8 @@ module tb_hubli_tsd;
 
   function automatic string describe(logic [63:0] beat);
     if (beat[0]) begin
-      return $sformatf("edge nz_y %04h nz_u %02h nz_v %02h", beat[16:1], beat[24:17], beat[32:25]);
+      return $sformatf("edge nz_y %04h nz_u %02h nz_v %02h skip %02h tx %04h", beat[16:1], beat[24:17], beat[32:25],
+                       beat[40:33], beat[56:41]);
     end
     return $sformatf("tag %0d skip %0d tx %0d rate %0d dist %0d", beat[19:4], beat[1], beat[3:2], beat[41:20], beat[63:42]);
   endfunction
