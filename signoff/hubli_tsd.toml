@@ -55,6 +55,14 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "asynchronous reset pins, synchronized on both edges by three flops in their own clock"
 
+# In scan shift test_mode hands both reset pins past their synchronizers to every flop's reset logic. The tester
+# holds them steady while it shifts, and the shift mode times them as inputs of the 10 ns shift clocks.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "in scan shift the reset pins bypass their synchronizers and act as data that the tester holds steady, timed as inputs at the shift period"
+
 # single-bit flags between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
