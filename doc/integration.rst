@@ -50,29 +50,29 @@ Power enters only from the bumps above the block, on the chip's 50 um pitch for 
 The specification allows 3% of static drop at 1.25 times the power-virus power, which is 2.4% at the power-virus power itself, and 1.6% at every clock buffer and clock gate. These are the block's own shares. The chip's grid above the bumps adds its drop to them, so the chip budget counts both levels.
 
 ======================================  ===============  ===============  ===============
-figure (``runs/021``)                   VDD              VSS              limit
+figure (``runs/024``)                   VDD              VSS              limit
 ======================================  ===============  ===============  ===============
-worst static drop, power-virus power    6.98 mV, 1.00%   10.4 mV, 1.49%   16.8 mV, 2.4%
-worst drop at a clock buffer or gate    6.79 mV, 0.97%   8.34 mV, 1.19%   11.2 mV, 1.6%
+worst static drop, power-virus power    8.84 mV, 1.26%   10.2 mV, 1.46%   16.8 mV, 2.4%
+worst drop at a clock buffer or gate    8.84 mV, 1.26%   7.48 mV, 1.07%   11.2 mV, 1.6%
 ======================================  ===============  ===============  ===============
 
-The drop was computed at sign-off's power-virus power of 146.9 mW, which counts the memories' Liberty power and the specification's memory figures both (see Power), so it is high. The worst VDD point lies at (253.1, 25.6) um over pipe A's transpose buffer, and the worst VSS point at (18.8, 25.2) um by the snapshot memory at the west end.
+The drop was computed at sign-off's power-virus power of 147.9 mW, which counts the memories' Liberty power and the specification's memory figures both (see Power), so it is high. The worst VDD point is the clock buffer ``clkbuf_2_1__f__045895_`` at (552.2, 39.2) um near the east end, and the worst VSS point lies at (18.8, 25.2) um by the snapshot memory at the west end.
 
 Clocks and timing
 -----------------
 
 ``clk`` is the core clock (1.0 GHz at the slow corner) and ``pclk`` the APB clock (100 MHz), asynchronous to each other. Both enter on the west edge. The port budgets assume that the neighbours abut: residual inputs arrive 380 ps after the clock edge, decision outputs are needed 400 ps before the next edge, ``dec_ready`` is an input with 380 ps and ``res_ready`` an output with 400 ps, and APB has 5 ns each way. Every stream and APB output is driven from a register, and every stream input goes to a register, with only a port buffer between. Each stream port register stands at its pins: the 124 residual registers in the twelve rows under the north pins and the 65 decision registers in the lowest 10.8 um of the decision gap, each within 3 um along the edge of its pins (specification, Floorplan).
 
-The neighbours budget against the clock's arrival at these port registers. The table gives the insertion delay from the clock pins at each corner, as the least, mean and greatest arrival of each group of registers. The figures come from the project's clock report (``make check-targets``), which times the routed design with sign-off's extracted parasitics and the 5% OCV derates, in the whole sign-off of ``runs/021``.
+The neighbours budget against the clock's arrival at these port registers. The table gives the insertion delay from the clock pins at each corner, as the least, mean and greatest arrival of each group of registers. The figures come from the project's clock report (``make check-targets``), which times the routed design with sign-off's extracted parasitics and the 5% OCV derates, in the whole sign-off of ``runs/024``.
 
 =======  =============================  ================================  ===========================
-corner   ``clk``, all 42,476 registers  ``clk``, 189 stream port regs.    ``pclk``, 1,024 registers
+corner   ``clk``, all 42,478 registers  ``clk``, 189 stream port regs.    ``pclk``, 1,024 registers
 =======  =============================  ================================  ===========================
-slow     387.0, 424.3, 474.1 ps         411.6, 429.3, 434.0 ps            121.9, 124.5, 126.0 ps
-fast     227.5, 251.7, 302.5 ps         247.0, 257.1, 269.0 ps            66.6, 68.7, 70.6 ps
+slow     400.2, 450.3, 532.6 ps         446.0, 459.9, 467.3 ps            154.0, 157.2, 173.3 ps
+fast     234.9, 264.0, 299.3 ps         266.6, 277.2, 286.0 ps            84.8, 88.6, 107.5 ps
 =======  =============================  ================================  ===========================
 
-The stream port registers lie within 12.7 ps of the mean of all ``clk`` registers at the slow corner and within 17.3 ps at the fast corner, against the specification's 30 ps. Sign-off's own port-skew check counts the registers of the scan ports too (218 in all), each against the mean of those 218: they lie within 21.2 ps of it at the slow corner (mean 393.6 ps on sign-off's timer), 20.2 ps at the typical corner and 20.5 ps at the fast corner, against its limit of 50 ps. The ``clk`` tree's skew over all registers is 87.1 ps at the slow corner and 75.0 ps at the fast corner.
+The stream port registers lie within 17.0 ps of the mean of all ``clk`` registers at the slow corner and within 22.0 ps at the fast corner, against the specification's 30 ps. Sign-off's own port-skew check counts the registers of the scan ports too (217 in all), each against the mean of those 217: they lie within 22.3 ps of it at the slow corner (mean 417.7 ps on sign-off's timer), 19.9 ps at the typical corner and 23.0 ps at the fast corner, against its limit of 50 ps. The ``clk`` tree's skew over all registers is 132.4 ps at the slow corner and 64.4 ps at the fast corner.
 
 The memories' clock pins are tapped about 60 ps ahead of their registers, which meets hold at the memory inputs without buffers. The Liberty models carry the port timing for the integrating design (see Views).
 
@@ -126,7 +126,7 @@ Clock gates take ``scan_en`` on their test enable. ``make scan-shift`` simulates
 Power
 -----
 
-Sign-off's power-virus power is 146.9 mW over the workload's steady window (19,101 to 43,582 ns of the bench run ``test=workload``, ``runs/021``). Of that, 97.4 mW are memories, 23.0 mW sequential cells, 11.7 mW logic and 14.8 mW clock. The memory figure adds the specification's 7 mW for each 256x256 memory and 4 mW for each other to the memories' own Liberty power of 34.4 mW, so the memories are counted twice and the total is high by about 34 mW. Without that double count the power-virus power is about 113 mW. ``make power-virus`` writes the activity of that window on the routed netlist (``build/flow/power_virus.saif``) and its power at the typical corner from the Liberty views alone, 84.5 mW with 34.4 mW of memories. These figures are estimates, because the memories have a typical view only and glitches are not counted.
+Sign-off's power-virus power is 147.9 mW over the workload's steady window (19,101 to 43,582 ns of the bench run ``test=workload``, ``runs/024``). The memory share of it adds the specification's 7 mW for each 256x256 memory and 4 mW for each other to the memories' own Liberty power of 34.4 mW, so the memories are counted twice and the total is high by about 34 mW. Without that double count the power-virus power is about 113 mW. ``make power-virus`` writes the activity of that window on the routed netlist (``build/flow/power_virus.saif``) and its power at the typical corner from the Liberty views alone, 85.4 mW with 34.4 mW of memories (``runs/024``). These figures are estimates, because the memories have a typical view only and glitches are not counted.
 
 Views
 -----
@@ -169,13 +169,13 @@ The clock tree path arcs of the clock pins carry no derate and serve ideal clock
 
 Each pair of models comes from a session with that corner's libraries alone, and the models and constraints leave the neighbours' driving cells out, so that the integrating design times its own drivers. The macros have a typical timing view only, so every figure that depends on them is an estimate.
 
-``make port-timing`` times every stream port (``res_valid``, ``res_header``, ``res_data`` and ``dec_ready`` in, ``res_ready``, ``dec_valid`` and ``dec_data`` out) at each corner twice, once flat on the routed block and once on a top that holds the block's late and early models alone. Both times the clock edge is at the ``clk`` pin, the inputs have no slew, every output has a 5 fF load and there is no uncertainty. The target fails where a figure differs by more than 2 ps, or has a path on one side only. On the layout of ``runs/021`` every figure agreed, with these worst differences (model minus flat):
+``make port-timing`` times every stream port (``res_valid``, ``res_header``, ``res_data`` and ``dec_ready`` in, ``res_ready``, ``dec_valid`` and ``dec_data`` out) at each corner twice, once flat on the routed block and once on a top that holds the block's late and early models alone. Both times the clock edge is at the ``clk`` pin, the inputs have no slew, every output has a 5 fF load and there is no uncertainty. The target fails where a figure differs by more than 2 ps, or has a path on one side only. On the layout of ``runs/024`` every figure agreed, with these worst differences (model minus flat):
 
 =======  ===========  ==========  =====================  =====================
 corner   input setup  input hold  clock-to-output (max)  clock-to-output (min)
 =======  ===========  ==========  =====================  =====================
-slow     0.00 ps      0.00 ps     0.00 ps                0.00 ps
-fast     0.00 ps      0.00 ps     0.00 ps                +0.01 ps
+slow     0.00 ps      0.00 ps     +0.01 ps               0.00 ps
+fast     -0.01 ps     0.00 ps     0.00 ps                -0.01 ps
 =======  ===========  ==========  =====================  =====================
 
 ``res_data[127:120]`` reach no register, and have no path in either timing. The comparison is made at one point of each table (no slew at the clock pin, 5 fF), and the APB ports are not compared, so the tables between their points rest on the timer's interpolation of figures taken from the same session. ``make port-timing-bad`` moves one clock-to-output arc of the slow late model by 3 ps, and the comparison must report exactly that arc.

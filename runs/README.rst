@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. ``signoff.csv`` holds the figures of the last recorded whole sign-off run (``runs/021``), written by the sign-off command. Slack is at the slow corner (setup) and the fast corner (hold), in ns; cells are those of the synthesized netlist. A dash is a figure that the run did not reach.
+One row for each run that decided something. ``signoff.csv`` holds the figures of the last recorded whole sign-off run (``runs/024``), written by the sign-off command. Slack is at the slow corner (setup) and the fast corner (hold), in ns; cells are those of the synthesized netlist. A dash is a figure that the run did not reach.
 
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================
 no.  date        RTL                                     stage reached        WNS       TNS       hold WNS   overflow  DRC    cells     record
@@ -28,4 +28,6 @@ no.  date        RTL                                     stage reached        WN
 020  2026-12-21  port nets kept (57b74b5)                sign-off, 1 failed   +0.0058   0         +0.0101    0         -      148,900   ``020-record-run-port-buffers.rst``
 021  2026-12-21  shared clock branches (bd4b3f9), clean  whole sign-off       +0.0154   0         +0.0099    0         0      148,900   ``021-shared-clock-branches.rst``
 022  2026-12-22  release 1.2 (7f22319), clean build      release sign-off     +0.0154   0         +0.0099    0         0      148,900   ``022-release-1.2.rst``
+023  2026-12-22  handshake and skip fixes (eaf40d8)      sign-off, stopped    +0.0180   0         +0.0101    0         -      149,627   ``023-record-run-handshakes-and-skip.rst``
+024  2026-12-22  shift-mode resets (26fc949), clean      whole sign-off       +0.0296   0         +0.0087    0         0      149,627   ``024-record-run-scan-enable-timed.rst``
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================

@@ -21,18 +21,18 @@ hubli_tsd,bench_steady_cycles,24481
 hubli_tsd,bench_steady_end_ns,43582
 hubli_tsd,bench_steady_start_ns,19101
 hubli_tsd,bench_steady_superblocks,6
-hubli_tsd,cell_area_um2,29456.3
+hubli_tsd,cell_area_um2,29848.8
 hubli_tsd,core_area_um2,87209.5
 hubli_tsd,cycles_per_superblock,4080.17
 hubli_tsd,die_area_um2,90417.1
-hubli_tsd,excepted_endpoints,13136
-hubli_tsd,exceptions,14
-hubli_tsd,hold_slack_ns,0.00993
+hubli_tsd,excepted_endpoints,15184
+hubli_tsd,exceptions,13
+hubli_tsd,hold_slack_ns,0.008678
 hubli_tsd,lane_bound_ratio,0.996134
 hubli_tsd,max_delays_ns,11
 hubli_tsd,period_ns,1
-hubli_tsd,power_mw,146.937
-hubli_tsd,setup_slack_ns,0.015407
-hubli_tsd,synth_cells,148888
-hubli_tsd,timed_endpoints,270164
-hubli_tsd,wire_length_um,1.66988e+06
+hubli_tsd,power_mw,147.897
+hubli_tsd,setup_slack_ns,0.029613
+hubli_tsd,synth_cells,149627
+hubli_tsd,timed_endpoints,314307
+hubli_tsd,wire_length_um,1.83948e+06
