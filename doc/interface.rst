@@ -6,9 +6,9 @@ This document gives what is seen at the ports and in the registers of ``hubli_ts
 Ports
 -----
 
-=================  =====  =====  =======  ==============================================================
+=================  =====  =====  =======  ======================================================================================================
 port               dir    bits   clock    description
-=================  =====  =====  =======  ==============================================================
+=================  =====  =====  =======  ======================================================================================================
 ``clk``            in     1      -        core clock, 1.0 GHz
 ``rst_n``          in     1      async    core reset, active low
 ``pclk``           in     1      -        APB clock, 100 MHz, asynchronous to ``clk``
@@ -29,12 +29,12 @@ port               dir    bits   clock    description
 ``apb_pprot``      in     3      pclk     ignored
 ``apb_prdata``     out    32     pclk     read data
 ``apb_pready``     out    1      pclk     access completes
-``apb_pslverr``    out    1      pclk     access completes with an error and had no effect
+``apb_pslverr``    out    1      pclk     access completes with an error; it had no effect, except as Where requests meet gives for a core reset
 ``test_mode``      in     1      -        0 in operation; 1 in scan shift
 ``scan_en``        in     1      -        scan shift enable
 ``scan_in``        in     16     -        chain inputs, 15 ``clk`` chains then the ``pclk`` chain at bit 15
 ``scan_out``       out    16     -        chain outputs
-=================  =====  =====  =======  ==============================================================
+=================  =====  =====  =======  ======================================================================================================
 
 In operation ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is ignored.
 
