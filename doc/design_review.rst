@@ -157,7 +157,7 @@ were shown.
      - At four lanes, 7680x4320 in whole superblocks is 120 x 68 = 8,160 superblocks, and at 4,096 cycles each 30 frames need 1.0027 x 10^9 cycles a second before the drain and the table rebuild of each frame start, so "8K30" overstates the rate by 0.27%.
      - low
      - The specification and the README state the rate reached at 1.0 GHz with the frame-start cost counted.
-     - the Throughput section of the specification and the README, from ``test=workload`` (cycles per superblock) and ``test=frames`` (13,025 cycles between superblocks across a frame start): 29.91 frames a second
+     - the Throughput section of the specification and the README, from ``test=workload`` (cycles per superblock) and ``test=frames`` (up to 13,025 cycles between superblocks across a frame start): 29.91 frames a second
 
 
 Review of the pin plan, spare cells and timing models

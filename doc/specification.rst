@@ -63,7 +63,7 @@ bits         name                 meaning
 [10:8]       x8                   horizontal position in the superblock, in 8x8 units
 [13:11]      y8                   vertical position in the superblock, in 8x8 units
 [16:14]      segment              segment number, 0 to 7
-[18:17]      max_tx               largest transform size allowed by the frame's transform mode. Frames must be coded with TX_MODE_SELECT, and max_tx must be 3.
+[18:17]      max_tx               largest transform size allowed by the frame's transform mode. Frames must be coded with TX_MODE_SELECT, and max_tx must be 3. A smaller value is processed by the same rules, but the rate then counts a transform-size flag that such a frame does not code. The test cases use it to reach every candidate size.
 [31:19]      reserved             0
 [47:32]      tag                  returned in the decision
 ===========  ===================  ===============================================================
