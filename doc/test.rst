@@ -316,15 +316,56 @@ stimulus at the ports has been found that steers the store to it, and it stays a
 
 The fourth draw (``--seed 4``) of the release run of Release 1.2 scored 93.3% (28 of 30, one more proved
 equivalent, two set aside by sign-off's rule and redrawn) and 90% of the control mutants (18 of 20, two more proved
-equivalent). Its four survivors have not been analysed, and no step of the bench catches them yet.
+equivalent). The current bench catches mutant 90. The other three cannot change any output, so no bench step can
+catch them, and sign-off's equivalence proof of each ran out of its time limit, which leaves them survivors. In a
+mutants-only run with seed 4 on this bench the draw scored 93.3% (28 of 30, one more proved equivalent, two set
+aside) and 95% of the control mutants (19 of 20, two more proved equivalent), with 5, 11 and 103 left.
 
-=======  ====================================================================  =========
-mutant   change                                                                set
-=======  ====================================================================  =========
-5        decision control's ``factor_valid`` held at 1                         all
-11       the last-address update of a token-cost table wrapper ignores the     all
+=======  ====================================================================  ===========================================
+mutant   change                                                                caught by
+=======  ====================================================================  ===========================================
+5        decision control's ``factor_valid`` held at 1                         none, equivalent (see below)
+11       the last-address update of a token-cost table wrapper ignores the     none, equivalent (see below)
          memory-test mode
-90       the reset value of the first stage of the APB side's core-down        control
-         synchronizer inverted
-103      bit 1 of pipe B's sequencer step count cleared on the last step       control
-=======  ====================================================================  =========
+90       the reset value of the first stage of the register block's            the BIST start met by a core reset of 3
+         core-down synchronizer (``u_regs.u_sync_core_down``) inverted         cycles in ``test=reset_core``
+103      bit 1 of pipe B's sequencer step count cleared on the last step       none, equivalent (see below)
+=======  ====================================================================  ===========================================
+
+With mutant 90 the core side leaves a core reset as if the APB side had already seen the core go down, so a reset
+shorter than a ``pclk`` period is never seen there and the BIST start that it met is not refused. ``BIST_RESULT``
+then reads busy (``00020000``) after the reset, where it must read 0.
+
+Decision control passes each option's rate twice through its multiplier, once for each byte of ``rdmult``, and a
+cost enters the comparison when the second stage's valid flag and its high-byte flag are both set. The high-byte
+flag follows ``option_high`` two cycles later, and ``option_high`` is set only in the decide state, which clears it on
+leaving. In the unmutated design the valid flag is therefore set in every cycle in which the high-byte flag is, and
+holding ``factor_valid`` at 1 (mutant 5) changes nothing there. The two differ only after a core reset that the core
+sees at exactly one ``clk`` edge of the decide state, because the reset clears the valid flags and not the option
+flags behind them. One cost then enters the comparison while decision control is idle and loads ``best_valid``,
+``best_option`` and ``best_cost``. The next block clears ``best_valid`` in every cycle of its walk, before its own
+costs arrive, and the winner is read only in the drain state, so no output changes.
+
+The wrapper of each lane's token-cost table keeps the last functional address for the reads of the memory exercise
+(``CTRL`` bit 0). With mutant 11 it would also take an address while the memory test drives the macro. The table's
+functional port is enabled only by the lane's context walk and by the rebuild's writes, and neither runs during a
+memory test. A start is taken only with the unit idle and no rebuild busy, and a frame start's copy and rebuild
+wait until the test is no longer busy, when the test mode has been low in the wrapper for several cycles. The
+register therefore holds the same address as in the unmutated design. Even if it differed, only the address of an
+exercise read would move. An exercise read never writes, and its data is never taken, because the read data
+register loads the macro's output only in the cycle after a functional read and the memory test's compare only in
+the cycle after a test read. This is a change of a RAM's idle pins, which sign-off sets aside where its analysis
+finishes, and on this design it did not.
+
+Pipe B's sequencer counts the steps of each transform and holds the count on the last step, and mutant 103 clears
+bit 1 of the held value. The last step is the one at which the count equals the transform's number of steps less
+one. That is 0 or 1 in pipe B, whose transforms of 4 to 16 points take one or two steps, and 4 for the five steps
+of a 32-point transform in pipe A. Bit 1 is 0 in each case, so the mutated multiplexer gives the unmutated value in
+every state.
+
+To check the three arguments at the ports, the twelve bench runs were repeated on sign-off's mutated design of the
+seed-4 draw, once with no mutant and once with each of the three, with a scratch copy of the bench that folds every
+output into a signature at each edge of its clock. The signatures of each run were identical for all four. Probes
+in a scratch copy of the RTL found, in all twelve runs, no cycle in which a table's functional port was enabled in
+test mode, in which the high-byte flag was set without the valid flag, or in which a sequencer's count had bit 1
+set on a last step.
