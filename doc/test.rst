@@ -219,23 +219,25 @@ during a frame, so only its rebuild remains between the cases.
 ====================================  =================  ===================  ========================
 run                                   ``clk`` cycles     ``runs/015`` (s)     bench check (s)
 ====================================  =================  ===================  ========================
-``test=workload``                     43,708             2.9                  2.2
-``test=mixed``                        57,568             2.3 (45,208 cycles)  2.7
-``test=small``                        32,688             1.7                  1.7
-``test=sizes``                        112,788            6.7                  5.0
-``test=segments``                     26,918             1.5                  1.4
-``test=frames``                       72,548             3.7                  3.2
-``test=backpressure``                 22,598             1.1                  1.2
-``test=reset_core``                   43,668             2.0                  1.8
-``test=reset_apb``                    26,918             2.0                  1.4
-``test=bist``                         42,888             2.8                  1.9
-``test=bist_fault``                   23,805             1.2                  1.2
-``test=registers``                    12,285             0.7 (11,245 cycles)  0.5
-total                                 518,380            28.7                 24.1
+``test=workload``                     43,708             2.9                  2.1
+``test=mixed``                        57,568             2.3 (45,208 cycles)  2.5
+``test=small``                        32,688             1.7                  1.4
+``test=sizes``                        112,788            6.7                  5.3
+``test=segments``                     42,668             1.5 (26,918 cycles)  1.8
+``test=frames``                       72,548             3.7                  3.0
+``test=backpressure``                 22,598             1.1                  0.9
+``test=reset_core``                   51,865             2.0 (43,668 cycles)  2.2
+``test=reset_apb``                    55,808             2.0 (26,918 cycles)  2.3
+``test=bist``                         46,428             2.8 (42,888 cycles)  1.8
+``test=bist_fault``                   23,805             1.2                  1.0
+``test=registers``                    17,685             0.7 (11,245 cycles)  0.6
+total                                 580,157            28.7                 24.9
 ====================================  =================  ===================  ========================
 
-The bench check is sign-off's ``lock``, ``design``, ``bench`` and ``coverage`` alone, four runs at a time, while
-another build's sign-off run shared the machine.
+The steps added since ``runs/015`` in ``test=segments``, ``test=reset_core``, ``test=reset_apb``, ``test=bist`` and
+``test=registers`` bring the bench to 580,157 cycles. The bench check is sign-off's ``lock``, ``design``, ``bench``
+and ``coverage`` alone, four runs at a time, while other builds shared the machine. In the mutants-only runs of the
+fourth draw the same twelve runs took 27.5 s (seed 4) and 27.7 s (default draw).
 
 Sign-off ran them four at a time among its other checks, with a CI run on the same machine, whose own bench check
 took 30.9 s for the same runs. The times vary with the machine's load: in ``runs/016`` they added up to 35.3 s, and
@@ -319,7 +321,9 @@ equivalent, two set aside by sign-off's rule and redrawn) and 90% of the control
 equivalent). The current bench catches mutant 90. The other three cannot change any output, so no bench step can
 catch them, and sign-off's equivalence proof of each ran out of its time limit, which leaves them survivors. In a
 mutants-only run with seed 4 on this bench the draw scored 93.3% (28 of 30, one more proved equivalent, two set
-aside) and 95% of the control mutants (19 of 20, two more proved equivalent), with 5, 11 and 103 left.
+aside) and 95% of the control mutants (19 of 20, two more proved equivalent), with 5, 11 and 103 left. A
+mutants-only run of the default draw caught 30 of 30 and 19 of 20 control mutants, the one left being the
+quantizer survivor above.
 
 =======  ====================================================================  ===========================================
 mutant   change                                                                caught by
