@@ -54,6 +54,8 @@ class Frame:
     core_reset: int = None
     # the next frame's settings, written while this frame's start is held, each write repeated until accepted
     next_settings: Settings = None
+    # the next frame's settings, written after an APB reset in this frame's rebuild, at a marker after the start beat
+    rebuild_settings: Settings = None
 
 
 @dataclass
@@ -259,8 +261,26 @@ class Builder:
         self.deferred = []
         self.write_settings(settings, previous, OP_WRITE_RETRY)
 
-    def run_superblock(self, blocks, start, last_of_frame):
+    # The bench resets the APB side in the rebuild and then runs the group, so every shadow is written again. The
+    # snapshot is left alone, because an access to it would wait for the end of the rebuild.
+    def write_in_rebuild(self, settings):
+        self.marker()
+        self.unit.set_apb_reset(True)
+        self.unit.set_apb_reset(False)
+        self.read(model.COMMIT)
+        if settings.ctrl:
+            self.write(model.CTRL, settings.ctrl)
+        for index, segment in enumerate(settings.segments):
+            for register, word in enumerate(segment.register_words()):
+                self.write(model.SEG_STEP + 16 * index + 4 * register, word)
+        self.read(model.SEG_STEP)
+        self.read(model.SEG_STEP + 0x78)
+        self.write(model.COMMIT, 1)
+
+    def run_superblock(self, blocks, start, last_of_frame, rebuild_settings=None):
         self.beat(1, start.encode())
+        if rebuild_settings is not None:
+            self.write_in_rebuild(rebuild_settings)
         for index, block in enumerate(blocks):
             last = index == len(blocks) - 1
             if block.kind == 1:
@@ -301,6 +321,12 @@ class Builder:
                 self.write_ahead(frame.next_settings, current)
                 current = frame.next_settings
                 committed = True
+            rebuild_settings = frame.rebuild_settings
+            if rebuild_settings is not None:
+                if rebuild_settings.snapshot != current.snapshot:
+                    raise ValueError("settings written in a rebuild cannot change the snapshot")
+                current = rebuild_settings
+                committed = True
             bottom = [None] * frame.width
             for row in range(frame.height):
                 for col in range(frame.width):
@@ -314,7 +340,7 @@ class Builder:
                         start.above_nz, start.above_skip, start.above_tx = bottom[col]
                     blocks = frame.superblocks[row * frame.width + col]
                     last = row == frame.height - 1 and col == frame.width - 1
-                    self.run_superblock(blocks, start, last)
+                    self.run_superblock(blocks, start, last, rebuild_settings if row == 0 and col == 0 else None)
                     bottom[col] = self.bottom_edge()
         self.marker()
         self.poll(model.STATUS, STATUS_IDLE)
@@ -615,6 +641,22 @@ def require_ramp_end_of_block(trace):
         raise RuntimeError(f"luma end of block of the ramp {ends}, expected 472")
 
 
+# ramp as two frames. Frame two's settings are written after an APB reset in frame one's rebuild, and their larger
+# steps and rdmult make three of its four blocks choose B, so every beat of frame two differs from frame one's.
+def ramp_frames():
+    first = ramp()
+    second = Settings([model.Segment.from_steps(100, 120, 9000, 3, 0)] * 8, first.settings.snapshot)
+    frame = first.frames[0]
+    frames = [Frame(1, 1, frame.superblocks, rebuild_settings=second), Frame(1, 1, frame.superblocks)]
+    return Case("ramp_frames", 1402, first.settings, frames, check=require_new_decisions)
+
+
+def require_new_decisions(trace):
+    choices = [entry.decision.choice for entry in trace]
+    if choices[4:] == choices[:4] or {entry.segment.dc_step for entry in trace[4:]} != {100}:
+        raise RuntimeError(f"frame two decided as frame one: {choices}")
+
+
 # Blocks in segments 0 and 6 never skip, so a zero residual is coded as A or B with eob 0 in every transform block,
 # and VP9 stores such a block with skip set. The blocks right of and below them read that flag in their skip and
 # transform-size contexts, within the superblock and from the superblock above. A residual of 1 codes one DC token
@@ -652,7 +694,7 @@ def require_stored_skip(trace):
 
 
 CASES = {case.__name__: case for case in (workload, mixed, small, sizes, segments, frames, full_scale, memory_test,
-                                          core_reset, straddle, ramp, intra_rows, eob_zero)}
+                                          core_reset, straddle, ramp, intra_rows, eob_zero, ramp_frames)}
 
 
 # files
