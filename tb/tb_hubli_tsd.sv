@@ -31,6 +31,9 @@ module tb_hubli_tsd;
   localparam int REBUILD_CYCLES = 7033;
   localparam int ERROR_LIMIT = 40;
 
+  // core resets across a BIST start or snapshot write, offsets in clk edges into the access
+  localparam int LAST_OFFSET = 18;
+
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
   localparam logic [11:0] STATUS = 12'h008;
@@ -58,6 +61,9 @@ module tb_hubli_tsd;
   localparam logic [3:0] OP_POLL_CLEAR = 4'd5;
   localparam logic [3:0] OP_WRITE_RETRY = 4'd6;
   localparam logic [3:0] OP_WRITE_REFUSED = 4'd7;
+
+  // outcome of an access across a core reset
+  typedef enum int {CAUGHT, LATE, DONE, LOST} outcome_t;
 
   // clocks and resets
   real period_ns;
@@ -881,6 +887,8 @@ module tb_hubli_tsd;
     int resume;
     int found;
     logic [31:0] rdata;
+    outcome_t bist_outcomes [LAST_OFFSET + 1];
+    outcome_t snapshot_outcomes [LAST_OFFSET + 1];
 
     // the case resumes at its marker, a superblock in the middle of a row
     load_case("core_reset");
@@ -960,40 +968,28 @@ module tb_hubli_tsd;
     // requests caught by a core reset, with the unit idle and COMMIT clear
     apb_poll(STATUS, STATUS_IDLE | STATUS_FRAME_OPEN, STATUS_IDLE, rdata);
     apb_check(COMMIT, 32'h0, "before the requests caught by a core reset");
-    bist_caught(0, 7);
-    snapshot_caught(0, 7);
-    bist_caught(0, 3);
-    snapshot_caught(0, 12);
-    bist_caught(1, 12);
-    snapshot_caught(2, 3);
-    bist_caught(3, 5);
-    snapshot_caught(4, 8);
-    bist_caught(5, 10);
-    snapshot_caught(6, 5);
-    bist_caught(6, 3);
-    snapshot_caught(6, 12);
+    for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+      bist_caught(offset, 3 + offset % 10, bist_outcomes[offset]);
+      snapshot_caught(offset, 12 - offset % 10, snapshot_outcomes[offset]);
+    end
+    outcomes_in_order("BIST start", bist_outcomes);
+    outcomes_in_order("snapshot write", snapshot_outcomes);
+    bist_offsets(bist_outcomes);
   endtask
 
-  // A write whose setup phase meets a core reset. The reset falls just after clk edge offset, counted from the first
-  // clk edge after the setup phase begins, and lasts length clk cycles. Up to offset 6 it takes effect before the
-  // request can reach the core side, so the write must complete with pslverr and have no effect. A few offsets later
-  // the core side can perform the write before its reset and the write still completes with pslverr.
+  // A write whose access meets a core reset. Edge 0 is the last clk edge before the setup phase begins. rst_n falls
+  // just after edge offset - 1, so that edge offset is the first at which it is low, and stays low for length clk
+  // cycles. At offset 0 it falls before the setup phase begins.
   task automatic write_across_core_reset(input logic [11:0] address, input logic [31:0] data, input int offset,
                                          input int length, output logic error);
     int waits;
     while (apb_busy) @(negedge pclk);
     apb_busy = 1'b1;
     @(posedge pclk);
-    #(APB_SKEW_NS);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b1;
-    apb_paddr = address;
-    apb_pwdata = data;
-    apb_pstrb = 4'hF;
     fork
       begin
-        repeat (offset + 1) @(posedge clk);
+        #(APB_SKEW_NS - period_ns);
+        repeat (offset) @(posedge clk);
         #(period_ns * 0.1);
         rst_n = 1'b0;
         repeat (length) @(posedge clk);
@@ -1001,6 +997,13 @@ module tb_hubli_tsd;
         rst_n = 1'b1;
       end
       begin
+        #(APB_SKEW_NS);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b1;
+        apb_paddr = address;
+        apb_pwdata = data;
+        apb_pstrb = 4'hF;
         @(posedge pclk);
         #(APB_SKEW_NS);
         apb_penable = 1'b1;
@@ -1028,56 +1031,150 @@ module tb_hubli_tsd;
     last_progress = cycle;
   endtask
 
-  task automatic bist_caught(input int offset, input int length);
+  function automatic string outcome_name(input outcome_t outcome);
+    case (outcome)
+      CAUGHT: return "pslverr, no effect";
+      LATE: return "pslverr, took effect";
+      DONE: return "completed, took effect";
+      default: return "completed, no effect";
+    endcase
+  endfunction
+
+  function automatic outcome_t outcome_of(input logic error, input logic effect);
+    if (error) begin
+      return effect ? LATE : CAUGHT;
+    end
+    return effect ? DONE : LOST;
+  endfunction
+
+  // A start cut by the reset has run the march's first element from word 0 up, so the snapshot reads zero up to
+  // the word it reached and as written from there. Those words are written again for the next trial.
+  task automatic bist_caught(input int offset, input int length, output outcome_t outcome);
     string what;
     logic error;
     logic [31:0] rdata;
-    what = $sformatf("BIST start caught by a core reset of %0d cycles at offset %0d", length, offset);
+    int cleared;
+    what = $sformatf("BIST start with a core reset of %0d cycles at offset %0d", length, offset);
     write_across_core_reset(BIST_START, 32'h1, offset, length, error);
     apb_poll(STATUS, STATUS_CORE_RESET, 32'h0, rdata);
-    if (!error) begin
-      fail($sformatf("%s completed without pslverr", what));
-    end
 
-    // the core reset cleared the last result, and no memory test may follow
+    // the core reset cleared the result, and no memory test may follow
     wait_cycles(100);
     apb_read(BIST_RESULT, rdata);
     if (rdata !== 32'h0) begin
       fail($sformatf("%s: BIST_RESULT reads %08h, expected 00000000", what, rdata));
       apb_poll(BIST_RESULT, RESULT_BUSY, 32'h0, rdata);
     end
-    snapshot_kept(what);
+    apb_check(STATUS, STATUS_IDLE, what);
+
+    cleared = 0;
+    forever begin
+      apb_read(SNAPSHOT + 32 * cleared, rdata);
+      if (rdata != 32'h0 || cleared == 27) begin
+        break;
+      end
+      cleared++;
+    end
+    if (rdata !== written(SNAPSHOT + 32 * cleared)) begin
+      fail($sformatf("%s: snapshot word %0d reads %08h in slice 0 after %0d cleared words, expected %08h", what,
+                     cleared, rdata, cleared, written(SNAPSHOT + 32 * cleared)));
+    end
+    outcome = outcome_of(error, cleared > 0);
+    if (cleared == 0) begin
+      $display("%s: %s", what, outcome_name(outcome));
+    end else begin
+      $display("%s: %s, snapshot words 0 to %0d cleared", what, outcome_name(outcome), cleared - 1);
+    end
+    if (outcome == LOST) begin
+      fail($sformatf("%s completed without pslverr and started no memory test", what));
+    end
+    for (int w = 0; w < cleared; w++) begin
+      for (int j = 0; j < 8; j++) begin
+        apb_write(SNAPSHOT + 32 * w + 4 * j, written(SNAPSHOT + 32 * w + 4 * j));
+      end
+    end
   endtask
 
-  // slices 0 to 6 are staged with new data, so that slice 7 would change the whole word
-  task automatic snapshot_caught(input int offset, input int length);
+  // Slices 0 to 6 are staged with the complement of word 27, so that slice 7 writes the whole word or nothing.
+  task automatic snapshot_caught(input int offset, input int length, output outcome_t outcome);
     string what;
     logic error;
     logic [31:0] rdata;
-    what = $sformatf("snapshot write of slice 7 caught by a core reset of %0d cycles at offset %0d", length, offset);
-    for (int j = 0; j < 7; j++) begin
-      apb_write(SNAPSHOT + 32 * 27 + 4 * j, ~written(SNAPSHOT + 32 * 27 + 4 * j));
-    end
-    write_across_core_reset(SNAPSHOT + 32 * 27 + 28, ~written(SNAPSHOT + 32 * 27 + 28), offset, length, error);
-    apb_poll(STATUS, STATUS_CORE_RESET, 32'h0, rdata);
-    if (!error) begin
-      fail($sformatf("%s completed without pslverr", what));
-    end
-    snapshot_kept(what);
-  endtask
-
-  // word 27 as the case wrote it, written again after a failure so that the next request starts from it
-  task automatic snapshot_kept(input string what);
     logic [255:0] word;
-    logic [255:0] expected;
+    logic [255:0] old_word;
+    what = $sformatf("snapshot write of slice 7 with a core reset of %0d cycles at offset %0d", length, offset);
+    for (int j = 0; j < 8; j++) begin
+      old_word[32 * j +: 32] = written(SNAPSHOT + 32 * 27 + 4 * j);
+    end
+    for (int j = 0; j < 7; j++) begin
+      apb_write(SNAPSHOT + 32 * 27 + 4 * j, ~old_word[32 * j +: 32]);
+    end
+    write_across_core_reset(SNAPSHOT + 32 * 27 + 28, ~old_word[255:224], offset, length, error);
+    apb_poll(STATUS, STATUS_CORE_RESET, 32'h0, rdata);
+
     for (int j = 0; j < 8; j++) begin
       apb_read(SNAPSHOT + 32 * 27 + 4 * j, word[32 * j +: 32]);
-      expected[32 * j +: 32] = written(SNAPSHOT + 32 * 27 + 4 * j);
     end
-    if (word !== expected) begin
-      fail($sformatf("%s: snapshot word 27 reads %064h, expected %064h", what, word, expected));
+    outcome = outcome_of(error, word === ~old_word);
+    $display("%s: %s", what, outcome_name(outcome));
+    if (word !== old_word && word !== ~old_word) begin
+      fail($sformatf("%s: snapshot word 27 reads %064h, neither as written before, %064h, nor the whole new word",
+                     what, word, old_word));
+    end else if (outcome == LOST) begin
+      fail($sformatf("%s completed without pslverr and left word 27 as it was", what));
+    end
+    if (word !== old_word) begin
       for (int j = 0; j < 8; j++) begin
-        apb_write(SNAPSHOT + 32 * 27 + 4 * j, expected[32 * j +: 32]);
+        apb_write(SNAPSHOT + 32 * 27 + 4 * j, old_word[32 * j +: 32]);
+      end
+    end
+  endtask
+
+  // Offsets run from no effect through the late window, in which the access took effect but the reset cleared its
+  // acknowledge before pclk sampled it, to normal completion, and never back. pclk samples the acknowledge once
+  // a period, so the window is shorter than a pclk period.
+  task automatic outcomes_in_order(input string what, input outcome_t outcomes [LAST_OFFSET + 1]);
+    int first_late;
+    int first_done;
+    first_late = -1;
+    first_done = -1;
+    for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+      if (outcomes[offset] == LATE && first_late < 0) begin
+        first_late = offset;
+      end
+      if (outcomes[offset] == DONE && first_done < 0) begin
+        first_done = offset;
+      end
+    end
+    if (first_done < 0) begin
+      fail($sformatf("%s across a core reset never completed normally up to offset %0d", what, LAST_OFFSET));
+      return;
+    end
+    if (first_late < 0) begin
+      first_late = first_done;
+    end
+    $display("%s across a core reset: pslverr without effect at offsets 0 to %0d, pslverr with effect at %0d to %0d, completed from %0d",
+             what, first_late - 1, first_late, first_done - 1, first_done);
+    for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+      if (outcomes[offset] != (offset < first_late ? CAUGHT : offset < first_done ? LATE : DONE)) begin
+        fail($sformatf("%s across a core reset at offset %0d: %s, out of order", what, offset, outcome_name(outcomes[offset])));
+      end
+    end
+    if (real'(first_done - first_late) * period_ns > 2.0 * PCLK_HALF_NS) begin
+      fail($sformatf("%s across a core reset took effect with pslverr at %0d offsets, more than a pclk period",
+                     what, first_done - first_late));
+    end
+  endtask
+
+  // With the unit idle and COMMIT clear a BIST start has no effect when rst_n is first low at edges 0 to 11, starts
+  // the memory test but completes with pslverr at 12 to 15, and completes normally from 16 on.
+  task automatic bist_offsets(input outcome_t outcomes [LAST_OFFSET + 1]);
+    outcome_t expected;
+    for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+      expected = (offset < 12) ? CAUGHT : (offset < 16) ? LATE : DONE;
+      if (outcomes[offset] != expected) begin
+        fail($sformatf("BIST start across a core reset at offset %0d: %s, expected %s", offset,
+                       outcome_name(outcomes[offset]), outcome_name(expected)));
       end
     end
   endtask
@@ -1167,32 +1264,25 @@ module tb_hubli_tsd;
     commit_across_apb_reset();
   endtask
 
-  // The case is played as two frames of the same settings. An APB reset in frame one's rebuild withdraws the
-  // commit that its start copied, and firmware commits frame two's settings before the rebuild ends. The end of
-  // the rebuild must leave that commit for frame two's start.
+  // ramp_frames plays ramp as two frames with settings of their own. An APB reset in frame one's rebuild withdraws
+  // the commit that its start copied, and firmware writes frame two's settings and commits them before the rebuild
+  // ends. The end of the rebuild must leave that commit for frame two's start, which must copy the new shadows.
   task automatic commit_across_apb_reset();
     int frame_beats;
     int frame_expect;
     int waited;
     logic [31:0] rdata;
 
-    load_case("ramp");
-    frame_beats = stream_count;
-    frame_expect = expect_count;
-    if (2 * stream_count > STREAM_DEPTH || 2 * expect_count > EXPECT_DEPTH) begin
-      fail($sformatf("case %s played twice is larger than the bench's arrays", case_name));
+    load_case("ramp_frames");
+    frame_beats = superblock_beat[1];
+    frame_expect = 0;
+    while (frame_expect < expect_count && !expect_beats[frame_expect][0]) frame_expect++;
+    frame_expect++;
+    if (superblock_count != 2 || !stream[frame_beats][2] || frame_expect >= expect_count) begin
+      fail($sformatf("case %s does not hold two frames of one superblock", case_name));
       finish_run();
     end
-    for (int i = 0; i < frame_beats; i++) begin
-      stream[frame_beats + i] = stream[i];
-    end
-    for (int i = 0; i < frame_expect; i++) begin
-      expect_beats[frame_expect + i] = expect_beats[i];
-    end
-    stream_count = 2 * frame_beats;
-    expect_count = 2 * frame_expect;
     run_group();
-    limit = stream_count;
 
     // APB reset about 1,000 cycles into frame one's rebuild
     apb_poll(STATUS, STATUS_REBUILD, STATUS_REBUILD, rdata);
@@ -1207,13 +1297,8 @@ module tb_hubli_tsd;
     repeat (3) @(posedge pclk);
     apb_busy = 1'b0;
 
-    // frame two's settings
-    for (int s = 0; s < 8; s++) begin
-      for (int r = 0; r < 3; r++) begin
-        apb_write(SEG_STEP + 16 * s + 4 * r, written(SEG_STEP + 16 * s + 4 * r));
-      end
-    end
-    apb_write(COMMIT, 32'h1);
+    // frame two's settings and commit
+    run_group();
     apb_check(COMMIT, 32'h1, "after frame two's commit");
     apb_read(STATUS, rdata);
     if ((rdata & STATUS_REBUILD) == 0) begin
