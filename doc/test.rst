@@ -154,22 +154,53 @@ run                     stimulus                                                
                                                                                        ``STATUS``, ``COMMIT`` and the
                                                                                        snapshot read as before; the
                                                                                        frame is decided correctly
-``test=reset_apb``      ``ramp`` played as two frames, ``presetn`` low for six         ``COMMIT`` reads 1 after frame
-                        ``pclk`` cycles about 1,000 cycles into frame one's rebuild,   one's rebuild, frame two's start
-                        then frame two's segments and ``COMMIT`` written before the    clears it, and both frames'
-                        rebuild ends                                                   beats match
-``test=reset_core``     a BIST start or a slice-7 snapshot write whose setup phase     ``apb_pslverr``, ``BIST_RESULT``
-                        meets a core reset of 3 to 12 cycles, falling 0 to 6 ``clk``   reads 0 and snapshot word 27
-                        edges after the first edge of the setup phase                  is unchanged
+``test=reset_apb``      ``ramp_frames``, ``presetn`` low for six ``pclk`` cycles      ``COMMIT`` reads 1 after frame
+                        about 1,000 cycles into frame one's rebuild, then frame       one's rebuild, frame two's start
+                        two's settings and ``COMMIT`` written before the rebuild      clears it, and both frames'
+                        ends                                                          beats match the model's
+``test=reset_core``     a BIST start, and a write of snapshot slice 7 after slices 0   an outcome that the interface
+                        to 6 have been staged, each meeting a core reset of 3 to 12    allows, see below
+                        cycles at every offset from 0 to 18
 ======================  ============================================================  ================================
 
-Writes of ``BIST_START`` that leave bit 0 clear complete without an error while ``COMMIT`` is set. In
-``test=reset_core`` the reset takes effect before the request can reach the core side at every offset used. At
-offsets of 8 to 13 edges the core side can perform a snapshot write before its reset, and the write then completes
-with ``apb_pslverr`` although the word was written. That window is known and is not checked. The two frames of
-``test=reset_apb`` carry the same settings, so the step catches a frame two that runs on cleared shadows or waits
-without end, but not one that keeps frame one's settings without a copy; only the clear of ``COMMIT`` at frame two's
-start speaks for that copy.
+Writes of ``BIST_START`` that leave bit 0 clear complete without an error while ``COMMIT`` is set.
+
+The case ``ramp_frames`` plays the superblock of ``ramp`` as two frames. Frame two's settings (steps 100 and 120,
+``rdmult`` 9000 in every segment) make three of its four blocks choose B where frame one chose A, and the rate and
+distortion of every block and the edge beat differ from frame one's, so a frame two that kept frame one's active
+settings fails at its first beat. The snapshot stays as it is, because an access to it in frame one's rebuild would
+wait for the end of the rebuild.
+
+In ``test=reset_core`` the offset counts ``clk`` edges from the last edge before the setup phase begins, and
+``rst_n`` falls just before edge offset, so edge offset is the first at which it is low. After each access the bench
+waits until ``STATUS`` shows the core out of reset and reads back what firmware can see. For a BIST start these are
+``BIST_RESULT``, which must read 0 after a further 100 cycles, ``STATUS``, which must read idle, and slice 0 of the
+snapshot words from word 0 up. A memory test that started before the reset has cleared a run of words from word 0,
+and the first word after the run must read as written. For a snapshot write all eight slices of word 27 must read
+either as before or as the whole new word. The outcome at each offset must be one of three: ``apb_pslverr`` with no
+effect, ``apb_pslverr`` with the whole effect, or a normal completion with the whole effect. Along the offsets they
+must come in that order, and the middle one must span less than a ``pclk`` period. For the BIST start the offsets
+must also match the worked case of the interface (Where requests meet). The run gave:
+
+=========  ========================================================  ====================================
+offset     BIST start                                                snapshot write
+=========  ========================================================  ====================================
+0 to 9     ``apb_pslverr``, no effect                                ``apb_pslverr``, no effect
+10, 11     ``apb_pslverr``, no effect                                ``apb_pslverr``, word written
+12 to 15   ``apb_pslverr``, snapshot words 0 to offset - 12 cleared  ``apb_pslverr``, word written
+16 to 18   completes, snapshot words 0 to offset - 12 cleared        completes, word written
+=========  ========================================================  ====================================
+
+The snapshot write takes effect from two offsets earlier than the BIST start, and both complete normally from the
+same offset, so the late window of the write is two offsets longer. No access had a partial effect, and none was
+performed after the reset.
+
+Three faults planted in a scratch copy of the register block show what the two steps catch, and the steps as they
+were before passed all three. With the copy of the shadows skipped at a frame start whose previous clear found the
+commit withdrawn by an APB reset, ``test=reset_apb`` fails at beat 5, frame two's first decision, which carries frame
+one's rate. With the core acknowledge kept through a core reset, ``test=reset_core`` hangs at the first snapshot read
+after the BIST start at offset 9. With a third stage in the request synchronizer, the BIST start at offset 12 has no
+effect and ``test=reset_core`` fails there.
 
 Contexts of intra blocks
 ------------------------
