@@ -250,23 +250,26 @@ during a frame, so only its rebuild remains between the cases.
 ====================================  =================  ===================  ========================
 run                                   ``clk`` cycles     ``runs/015`` (s)     bench check (s)
 ====================================  =================  ===================  ========================
-``test=workload``                     43,708             2.9                  2.2
+``test=workload``                     43,708             2.9                  2.4
 ``test=mixed``                        57,568             2.3 (45,208 cycles)  2.7
-``test=small``                        32,688             1.7                  1.7
-``test=sizes``                        112,788            6.7                  5.0
-``test=segments``                     26,918             1.5                  1.4
+``test=small``                        32,688             1.7                  1.6
+``test=sizes``                        112,788            6.7                  5.9
+``test=segments``                     42,668             1.5                  1.9
 ``test=frames``                       72,548             3.7                  3.2
-``test=backpressure``                 22,598             1.1                  1.2
-``test=reset_core``                   43,668             2.0                  1.8
-``test=reset_apb``                    26,918             2.0                  1.4
-``test=bist``                         42,888             2.8                  1.9
+``test=backpressure``                 22,598             1.1                  1.4
+``test=reset_core``                   70,855             2.0                  3.3
+``test=reset_apb``                    55,788             2.0                  2.9
+``test=bist``                         46,428             2.8                  1.9
 ``test=bist_fault``                   23,805             1.2                  1.2
-``test=registers``                    12,285             0.7 (11,245 cycles)  0.5
-total                                 518,380            28.7                 24.1
+``test=registers``                    17,685             0.7 (11,245 cycles)  0.7
+total                                 599,127            28.7                 29.2
 ====================================  =================  ===================  ========================
 
-The bench check is sign-off's ``lock``, ``design``, ``bench`` and ``coverage`` alone, four runs at a time, while
-another build's sign-off run shared the machine.
+The bench check is sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants``, four jobs at a time,
+with the coverage and mutant builds running beside the bench. The trials of ``test=reset_core`` at offsets 0 to 18
+added 18,990 cycles to that run. Before them, and before ``ramp_frames`` in ``test=reset_apb`` (20 cycles fewer), the
+same runs took 25.2 s together in a check of ``lock``, ``design`` and ``bench`` alone, with ``test=reset_core`` at
+2.1 s (51,865 cycles).
 
 Sign-off ran them four at a time among its other checks, with a CI run on the same machine, whose own bench check
 took 30.9 s for the same runs. The times vary with the machine's load: in ``runs/016`` they added up to 35.3 s, and
