@@ -152,6 +152,11 @@ def _plane(rng, width, height, style):
 
 def residual(rng, bsize, style):
     size = model.BLOCK_SIZES[bsize]
+    if style.startswith("chroma"):
+        noise = f"noise:{style.partition(':')[2]}"
+        return (_plane(rng, size.width, size.height, "zero"),
+                _plane(rng, size.width // 2, size.height // 2, noise),
+                _plane(rng, size.width // 2, size.height // 2, noise))
     if style.startswith("tiles"):
         tile = int(style.partition(":")[2])
         chroma_style = f"tiles:{max(tile // 2, 4)}"
@@ -651,8 +656,39 @@ def require_stored_skip(trace):
         raise RuntimeError(f"block 1 has skip context {trace[1].decision.skip_ctx}")
 
 
+# Blocks with a zero luma residual and noisy chroma keep the chroma lanes fetching from bank C2 while the luma
+# lanes have almost nothing to walk, so scan reorder A's chroma writes wait there with a block's last control word
+# queued behind them. The first superblock fills the luma ring of scan reorder A with descriptors and short record
+# words, and the larger blocks of the second one bring the ring round onto them at other offsets.
+CHROMA_HEAVY_STYLES = ["chroma:255", "chroma:255", "chroma:60", "noise:60", "noise:255", "zero", "tiles:4"]
+
+
+def random_partition(rng, size, split_share):
+    if size == 8:
+        return "N"
+    if rng.random() < split_share:
+        return "S" + "".join(random_partition(rng, size // 2, split_share) for _ in range(4))
+    return rng.choice("NHV")
+
+
+def chroma_heavy():
+    rng = random.Random(2021)
+    segments = [model.Segment.from_steps(rng.choice([4, 8, 12]), rng.choice([8, 16]), rng.choice([300, 700, 2000]),
+                                         rng.choice([1, 2, 3]), 0) for _ in range(8)]
+    settings = Settings(segments, random_snapshot(rng))
+    superblocks = []
+    for _ in range(2):
+        blocks = superblock(random_partition(rng, 64, rng.choice([0.5, 0.8, 0.95])))
+        for block in blocks:
+            block.style = rng.choice(CHROMA_HEAVY_STYLES)
+            block.segment = rng.randrange(8)
+            block.max_tx = rng.choice([3, 3, 2, 1])
+        superblocks.append(blocks)
+    return Case("chroma_heavy", 2021, settings, [Frame(2, 1, superblocks)])
+
+
 CASES = {case.__name__: case for case in (workload, mixed, small, sizes, segments, frames, full_scale, memory_test,
-                                          core_reset, straddle, ramp, intra_rows, eob_zero)}
+                                          core_reset, straddle, ramp, intra_rows, eob_zero, chroma_heavy)}
 
 
 # files
