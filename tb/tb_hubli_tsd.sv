@@ -791,8 +791,10 @@ module tb_hubli_tsd;
     finish_case();
   endtask
 
+  // chroma_heavy goes first, so that its superblocks meet the luma ring of scan reorder A from the core reset on
   task automatic test_small();
     int last;
+    play_case("chroma_heavy", "small");
     play_case("small", "ramp");
     last = edges_seen - 1;
     $display("FIGURE small_cycles_per_superblock %0d", steady_cycles(0, last) / last);
