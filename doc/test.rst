@@ -206,8 +206,9 @@ Bench time
 ----------
 
 The twelve bench runs took 28.7 s together in the whole sign-off run of ``runs/015`` (the simulator's wall time of
-each run, added up), under sign-off's guideline of 40 s. The steps for the third mutant draw add 13,400 ``clk`` cycles
-(2.7%), nearly all of them in ``test=mixed``, which plays ``intra_rows`` after ``mixed``. The time is the design's
+each run, added up), under sign-off's guideline of 40 s. The steps for the third mutant draw add 28,630 ``clk`` cycles
+(4.8%), in ``test=mixed``, which plays ``intra_rows`` after ``mixed``, and in ``test=small``, which plays
+``chroma_heavy`` (15,230 cycles) before ``small``. The time is the design's
 own: the simulator spends it in the RTL, and the bench's checks, which compare whole beats as they arrive, add little.
 Every run first writes the segment settings and 28 snapshot words (254 APB operations, 5,950 ``clk`` cycles), and
 every frame start waits for the drain of the previous frame and then for the table rebuild (7,033 cycles). A
@@ -219,23 +220,24 @@ during a frame, so only its rebuild remains between the cases.
 ====================================  =================  ===================  ========================
 run                                   ``clk`` cycles     ``runs/015`` (s)     bench check (s)
 ====================================  =================  ===================  ========================
-``test=workload``                     43,708             2.9                  2.2
-``test=mixed``                        57,568             2.3 (45,208 cycles)  2.7
-``test=small``                        32,688             1.7                  1.7
-``test=sizes``                        112,788            6.7                  5.0
-``test=segments``                     26,918             1.5                  1.4
-``test=frames``                       72,548             3.7                  3.2
-``test=backpressure``                 22,598             1.1                  1.2
-``test=reset_core``                   43,668             2.0                  1.8
-``test=reset_apb``                    26,918             2.0                  1.4
-``test=bist``                         42,888             2.8                  1.9
-``test=bist_fault``                   23,805             1.2                  1.2
-``test=registers``                    12,285             0.7 (11,245 cycles)  0.5
-total                                 518,380            28.7                 24.1
+``test=workload``                     43,708             2.9                  2.1
+``test=mixed``                        57,568             2.3 (45,208 cycles)  2.8
+``test=small``                        47,918             1.7                  2.1
+``test=sizes``                        112,788            6.7                  5.7
+``test=segments``                     42,668             1.5                  1.9
+``test=frames``                       72,548             3.7                  3.1
+``test=backpressure``                 22,598             1.1                  0.9
+``test=reset_core``                   51,865             2.0                  2.2
+``test=reset_apb``                    55,808             2.0                  2.7
+``test=bist``                         46,428             2.8                  2.0
+``test=bist_fault``                   23,805             1.2                  1.1
+``test=registers``                    17,685             0.7 (11,245 cycles)  0.6
+total                                 595,387            28.7                 27.2
 ====================================  =================  ===================  ========================
 
-The bench check is sign-off's ``lock``, ``design``, ``bench`` and ``coverage`` alone, four runs at a time, while
-another build's sign-off run shared the machine.
+The bench check is sign-off's ``lock``, ``design``, ``bench`` and ``coverage`` alone, two runs at a time, while
+a mutant run of the same build shared the machine. ``runs/015`` ran an earlier bench, with fewer cycles in ``test=mixed``,
+``test=small``, ``test=segments``, ``test=reset_core``, ``test=reset_apb``, ``test=bist`` and ``test=registers``.
 
 Sign-off ran them four at a time among its other checks, with a CI run on the same machine, whose own bench check
 took 30.9 s for the same runs. The times vary with the machine's load: in ``runs/016`` they added up to 35.3 s, and
@@ -273,10 +275,9 @@ the draw scored 100% (30 of 30, one more proved equivalent) and 100% of the cont
 A mutants-only run of the default draw with the same bench caught 30 of 30 and 19 of 20 control mutants, the
 one left being the quantizer survivor above.
 
-The third draw (``--seed 3``) of the release run left five survivors. The steps above catch three of them. In a
-mutants-only run with seed 3 on this bench the draw scored 93.3% (28 of 30, two more proved equivalent) and 100% of
-the control mutants (20 of 20). A mutants-only run of the default draw caught 30 of 30 and 19 of 20 control mutants,
-the one left being the quantizer survivor above.
+The third draw (``--seed 3``) of the release run left five survivors. The steps above catch three of them, and
+the case ``chroma_heavy``, which ``test=small`` plays first, catches a fourth. In a mutants-only run with seed 3 on
+this bench the draw scored RESULT_SEED3. A mutants-only run of the default draw scored RESULT_DEFAULT.
 
 =======  =============================================================  ===============================================
 mutant   change                                                         caught by
@@ -284,35 +285,51 @@ mutant   change                                                         caught b
 0        the test-mode path of the core reset bypass held at 0          the test-mode resets of ``test=registers``
 3        ``apb_paddr[2]`` taken as 1 in the ``SEG_MUL`` write decode    the second segment writes of ``test=registers``
 21       pipe A's term of the unit's idle condition held at 1           none, see below
-29       the commit condition of scan reorder A's luma ring inverted    none, see below
+29       the commit condition of scan reorder A's luma ring inverted    ``chroma_heavy`` in ``test=small``
 92       one bit of the lower end of the row span of intra contexts     ``intra_rows`` in ``test=mixed``
 =======  =============================================================  ===============================================
 
-With pipe A's term held at 1 (mutant 21), the idle condition differs only in a cycle in which pipe A is busy and
-every other unit is idle, and no input sequence was found that gives one. While pipe A works on an inter block,
-the block start that passed it ahead of the coefficients keeps decision control busy until the decision has left,
-and candidate B's share of the block keeps pipe B or the units behind it busy. Pipe A alone receives superblock
-starts and intra headers, and each of these belongs to a superblock whose residual buffer the intake holds until both
-pipes have taken the superblock end behind it. Pipe A takes that end one cycle after the last control item at the
-earliest, and its release reaches the intake one cycle later, which is the cycle in which the control item, two
-cycles after pipe A took it, leaves for the quantizer. A control item that stays longer in pipe A waits either
-behind an inter block's columns, with decision control busy, or for the quantizer, which is then busy itself.
-Behind the last header of ``intra_rows`` a trace of the unmutated design shows pipe A busy for two cycles and the
-intake idle from the next cycle on. The argument rests on these latencies and is
-no proof, so the survivor stays listed as a candidate for an equivalent mutant.
-
 With the commit condition of scan reorder A's luma ring inverted (mutant 29), the commit pointer follows the ring's
-head one cycle behind, before the ring's writes have reached the store.
-The writes of one scan reorder leave in order through one queue, and at store bank C0 a write wins over the dispatch
-read, so the store reads a luma word early only while the head of the queue is a chroma write held at bank C2 by the
-chroma lanes' record fetches and the luma word waits behind it. The only luma word that follows a chroma write that
-closely is the control word after a block's last V transform block. The dispatch then reads the ring word that the
-control word will take, and it behaves differently only if that word decodes as a descriptor. A luma block with an
-end of block short of its last record word has just written zero tokens there, so the word must be one that no
-block has written over since the ring last came round. All of this must meet at one cycle, with the luma dispatch
-idle. A probe of the luma dispatch in a scratch copy of the bench found one such early read in all twelve runs
-(in ``test=reset_core``), onto an older control word. The mutant is not equivalent, but no
-stimulus at the ports has been found that steers the store to it, and it stays a survivor.
+head one cycle behind while writes are queued, so it runs ahead of the writes that have reached the store. The
+writes of one scan reorder leave in order through one queue, and at store bank C0 a write wins over the dispatch
+read, so the store reads a luma word early only while the head of the queue is a chroma write held at bank C2 by
+the chroma lanes' record fetches and the luma word waits behind it. That luma word is the control word after a
+block's last V transform block. The early read changes the result only if the word that the control word will
+replace decodes as a descriptor, which is the case for a descriptor left there on the ring's previous lap and for a
+record word whose first token is ``ONE``.
+
+``chroma_heavy`` sets up all three conditions. Its blocks mostly have a zero luma residual and noisy chroma, so the
+chroma lanes keep bank C2 busy while the luma dispatch waits at the commit pointer, and the first superblock fills
+the luma ring with descriptors of eob 0. In the second superblock the ring comes round, and a probe in a scratch
+copy of the bench saw one early read (ring place 298, 20,174 cycles into the run) onto a descriptor of eob 0 left
+there on the first lap. The mutant's dispatch takes it for a block, and the decision of the block with tag 52 fails
+in ``test=small``::
+
+   ERROR at 21096.500 ns, cycle 21097: case chroma_heavy: beat 53 mismatch, expected 0007ac1e49900348
+   (tag 52 skip 0 tx 2 rate 124057 dist 491), actual 0001401d1e00034c (tag 52 skip 0 tx 3 rate 119264 dist 80)
+
+The same probe, which counts only reads of a word whose write is still queued behind a chroma write, sees no early
+read in the twelve runs without ``chroma_heavy``. The case is played first in its run because the place at which
+the ring comes round depends on the ring pointers, which only a core reset clears.
+
+With pipe A's term held at 1 (mutant 21), the idle condition differs only in a cycle in which pipe A is busy and
+every other unit is idle. Pipe A alone receives superblock starts and intra headers. Each of these belongs to a
+superblock whose residual buffer the intake holds until both pipes have taken the superblock end behind it. Pipe A
+takes that end one cycle after the last control item at the earliest, and its release reaches the intake one cycle
+later, which is the cycle in which the control item, two cycles after pipe A took it, leaves for the quantizer. A
+control item that stays longer in pipe A waits either behind an inter block's columns, with decision control busy,
+or for the quantizer, whose control item then moves on into the scan reorder in the same cycle in which the
+quantizer becomes idle. Both handovers are registered, and the idle term of the receiving unit includes the
+register that takes the item. The argument rests on these latencies and is no proof. A probe of that cycle in a
+scratch copy of the bench counted none in the twelve runs and in ``chroma_heavy``.
+
+The mutant is not equivalent, though. An intra header sent before any superblock start, which the stream rules of
+the specification (Streams) exclude, holds no residual buffer, so the intake is idle two cycles after taking it
+while pipe A still holds the header. A memory-test start whose request reaches the core in those two cycles is
+accepted with the mutant and refused without it, and a sweep of the header's release against the start in a
+scratch bench showed exactly that at two offsets. No bench step uses it, because the specification defines nothing
+for such a header. Sign-off's proof, which allows any input, therefore cannot remove the mutant, and no stream that
+keeps the rules was found that shows it. It stays listed as a survivor.
 
 The fourth draw (``--seed 4``) of the release run of Release 1.2 scored 93.3% (28 of 30, one more proved
 equivalent, two set aside by sign-off's rule and redrawn) and 90% of the control mutants (18 of 20, two more proved
