@@ -276,8 +276,9 @@ A mutants-only run of the default draw with the same bench caught 30 of 30 and 1
 one left being the quantizer survivor above.
 
 The third draw (``--seed 3``) of the release run left five survivors. The steps above catch three of them, and
-the case ``chroma_heavy``, which ``test=small`` plays first, catches a fourth. The scores of mutants-only runs of this
-bench, with seed 3 and with the default draw, are still to be recorded.
+the case ``chroma_heavy``, which ``test=small`` plays first, catches a fourth. In a mutants-only run with seed 3 on
+this bench the draw scored 96.7% (29 of 30, two more proved equivalent) and 100% of the control mutants (20 of 20).
+The score of the default draw on this bench is still to be recorded.
 
 =======  =============================================================  ===============================================
 mutant   change                                                         caught by
