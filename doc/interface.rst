@@ -74,7 +74,7 @@ A write to ``SNAPSHOT`` slice j of word w goes to a 256-bit staging register. Th
 Where requests meet
 -------------------
 
-No request raised before a core reset is performed after it. A snapshot access or BIST start in flight when ``rst_n`` is asserted completes with ``apb_pslverr`` and has no effect, unless the ``clk`` side had already performed it, in which case it completes normally, and a snapshot write has written its word. The exception is an access that the ``clk`` side performs within the last few ``clk`` cycles before the core reset takes effect. It can complete with ``apb_pslverr`` although it took effect, because the reset clears its acknowledge before ``pclk`` samples it.
+No request raised before a core reset is performed after it. A snapshot access or BIST start in flight when ``rst_n`` is asserted completes with ``apb_pslverr`` and has no effect, unless the ``clk`` side had already performed it, in which case it completes normally, and a snapshot write has written its word. The exception is an access that the ``clk`` side performs within the last few ``clk`` cycles before the core reset takes effect. It can complete with ``apb_pslverr`` although it took effect, because the reset clears its acknowledge before ``pclk`` samples it. For example, with ``clk`` at 1.0 ns and ``pclk`` at 10 ns, and the offset counted in ``clk`` edges from the last edge before the setup phase to the first edge at which ``rst_n`` is low, a write of 1 to ``BIST_START`` completes with ``apb_pslverr`` and no effect at offsets 0 to 11, with ``apb_pslverr`` after the memory test has cleared snapshot words 0 to offset - 12 at offsets 12 to 15, and normally from offset 16.
 
 ====================================================  =================================================================================
 case                                                  outcome
