@@ -289,7 +289,8 @@ module tb_hubli_tsd;
     if (res_valid && res_ready) begin
       take_beat();
     end
-    if (res_valid && !res_ready) begin
+    // a beat offered at or above hold is withdrawn, which the memory-test steps use only in a core reset
+    if (res_valid && !res_ready && sent < hold) begin
       res_valid <= 1'b1;
       res_header <= stream[sent][128];
       res_data <= stream[sent][127:0];
@@ -1299,6 +1300,202 @@ module tb_hubli_tsd;
     wait_sent(limit);
     run_group();
     finish_case();
+
+    frame_start_meets_bist();
+  endtask
+
+  // Frame two of memory_test is played again, with its start beat offered against a memory-test start. Offsets count
+  // clk edges from the first edge of the setup phase of the BIST_START write, and the beat is first valid at its
+  // offset. A start is performed only with no frame open, so a beat taken early must see the start refused, and a
+  // beat taken once the core has the start is held through the test until firmware has written the snapshot again
+  // and set COMMIT.
+  localparam int SWEEP_FIRST = 6;
+  localparam int SWEEP_LAST = 14;
+  localparam int EARLY_TAKEN = 2;
+
+  typedef enum int {BEAT_FIRST, BEAT_HELD, BEAT_WAITS} meet_t;
+
+  int meet_start;
+  int meet_resume;
+
+  function automatic string describe_meet(meet_t outcome);
+    case (outcome)
+      BEAT_FIRST: return "taken first, start refused";
+      BEAT_HELD: return "taken after the start, held";
+      default: return "waits for BIST done";
+    endcase
+  endfunction
+
+  task automatic frame_start_meets_bist();
+    logic [31:0] rdata;
+    meet_t outcome [SWEEP_LAST + 1];
+    int taken_edge [SWEEP_LAST + 1];
+    int held_offset;
+    int held_count;
+    int found;
+
+    // frame two's start, its program after the marker and its first expected beat
+    load_case("memory_test");
+    meet_start = superblock_beat[2];
+    if (!stream[meet_start][128] || stream[meet_start][1:0] != 2'd2 || !stream[meet_start][2]) begin
+      fail($sformatf("case %s: beat %0d is not a frame start", case_name, meet_start));
+      return;
+    end
+    for (int i = 0; i < program_count; i++) begin
+      if (program_ops[i][47:44] == OP_MARKER && program_ops[i][31:0] == meet_start) begin
+        op_index = i + 1;
+      end
+    end
+    found = 0;
+    meet_resume = expect_count;
+    for (int i = 0; i < expect_count; i++) begin
+      if (expect_beats[i][0]) begin
+        found++;
+        if (found == 2) begin
+          meet_resume = i + 1;
+          break;
+        end
+      end
+    end
+    sent = meet_start;
+    limit = meet_start + 1;
+    hold = meet_start;
+    apb_poll(STATUS, STATUS_IDLE | STATUS_FRAME_OPEN, STATUS_IDLE, rdata);
+    apb_check(COMMIT, 32'h0, "before a frame start against a memory-test start");
+
+    // each offset alone, ended by a core reset
+    held_offset = -1;
+    held_count = 0;
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+      beat_against_bist(offset, 1'b0, outcome[offset], taken_edge[offset]);
+      if (outcome[offset] == BEAT_HELD) begin
+        held_offset = offset;
+        held_count++;
+      end
+      if (offset > SWEEP_FIRST && outcome[offset] < outcome[offset - 1]) begin
+        fail($sformatf("frame start at offset %0d %s, after offset %0d %s", offset, describe_meet(outcome[offset]),
+                       offset - 1, describe_meet(outcome[offset - 1])));
+      end
+      reset_after_meet();
+    end
+    if (outcome[SWEEP_FIRST] != BEAT_FIRST || outcome[SWEEP_LAST] != BEAT_WAITS) begin
+      fail($sformatf("offsets %0d to %0d do not span the memory-test start", SWEEP_FIRST, SWEEP_LAST));
+    end
+    if (held_count != EARLY_TAKEN) begin
+      fail($sformatf("frame start taken with the memory test at %0d offsets, expected %0d", held_count, EARLY_TAKEN));
+    end
+
+    // a later beat through a whole test, released once it is done
+    beat_against_bist(SWEEP_LAST, 1'b1, outcome[SWEEP_LAST], taken_edge[SWEEP_LAST]);
+    $display("frame start at offset %0d taken at edge %0d, memory test alone %0d cycles", SWEEP_LAST,
+             taken_edge[SWEEP_LAST], memory_test_cycles);
+    // the reference run's length is counted from the call and ends at the first done read, so allow for both
+    if (taken_edge[SWEEP_LAST] < memory_test_cycles - 100) begin
+      fail($sformatf("frame start at offset %0d taken at edge %0d, before a memory test of about %0d cycles was done",
+                     SWEEP_LAST, taken_edge[SWEEP_LAST], memory_test_cycles));
+    end
+    reset_after_meet();
+
+    // the last beat taken with the test, held through it, and the firmware's rewrite after it
+    if (held_offset < 0) begin
+      held_offset = SWEEP_LAST;
+    end
+    beat_against_bist(held_offset, 1'b1, outcome[held_offset], taken_edge[held_offset]);
+    apb_check(STATUS, STATUS_IDLE | STATUS_FRAME_OPEN | STATUS_BIST_DONE, "after BIST with a frame start held");
+    for (int j = 0; j < 8; j++) begin
+      apb_check(SNAPSHOT + 32 * 27 + 4 * j, 32'h0, "after BIST with a frame start held");
+    end
+    expect_index = meet_resume;
+    run_group();
+    hold = FOREVER;
+    wait_sent(limit);
+    run_group();
+    finish_case();
+  endtask
+
+  // one BIST_START write against the frame start beat, watched until a read of BIST_RESULT after the write, or with
+  // whole until the result reads done
+  task automatic beat_against_bist(input int offset, input logic whole, output meet_t outcome, output int taken_edge);
+    logic [31:0] rdata;
+    logic [31:0] result;
+    logic error;
+    logic watching;
+    int edge_now;
+    int written_edge;
+
+    taken_edge = -1;
+    edge_now = 0;
+    watching = 1'b1;
+    fork
+      begin
+        apb_access(1'b1, BIST_START, 32'h1, 4'hF, rdata, error);
+        written_edge = edge_now;
+        if (whole) begin
+          apb_poll(BIST_RESULT, RESULT_DONE, RESULT_DONE, result);
+        end else begin
+          apb_read(BIST_RESULT, result);
+        end
+        watching = 1'b0;
+      end
+      begin
+        @(posedge clk iff (apb_psel && !apb_penable && apb_paddr == BIST_START));
+        while (watching) begin
+          @(negedge clk);
+          // the driver raises res_valid at the next edge, so the beat is valid from the edge after
+          if (edge_now == offset - 2) begin
+            hold = meet_start + 1;
+          end
+          @(posedge clk);
+          edge_now++;
+          if (res_valid && res_ready && taken_edge < 0) begin
+            taken_edge = edge_now;
+          end
+        end
+      end
+    join
+
+    if (taken_edge >= 0 && error) begin
+      outcome = BEAT_FIRST;
+    end else if (taken_edge >= 0 && taken_edge <= written_edge) begin
+      outcome = BEAT_HELD;
+    end else begin
+      outcome = BEAT_WAITS;
+    end
+    $display("frame start offered at offset %0d: taken at edge %0d, BIST_START write ended at edge %0d with pslverr %b,",
+             offset, taken_edge, written_edge, error, " BIST_RESULT %08h, %s", result, describe_meet(outcome));
+
+    if (error && taken_edge < 0) begin
+      fail($sformatf("BIST start with no frame open refused (frame start offered at offset %0d)", offset));
+    end else if (error && (result & RESULT_BUSY) != 0) begin
+      fail($sformatf("refused BIST start left BIST_RESULT %08h (frame start offered at offset %0d)", result, offset));
+    end else if (!error && !whole && (result & RESULT_BUSY) == 0) begin
+      fail($sformatf("BIST_RESULT %08h after a performed start, expected busy (frame start offered at offset %0d)", result,
+                     offset));
+    end else if (!error && !whole && taken_edge > written_edge) begin
+      fail($sformatf("frame start offered at offset %0d taken at edge %0d while BIST_RESULT read busy", offset, taken_edge));
+    end else if (whole && (result & (RESULT_BUSY | 32'h3fff)) != 0) begin
+      fail($sformatf("BIST result %08h with a frame start offered at offset %0d, expected done with no fail bit", result,
+                     offset));
+    end
+    if (whole && taken_edge < 0) begin
+      fail($sformatf("frame start offered at offset %0d not taken once BIST was done", offset));
+    end
+  endtask
+
+  // the core reset drops the memory test and the beat, which the bench withdraws meanwhile
+  task automatic reset_after_meet();
+    logic [31:0] rdata;
+    @(negedge clk);
+    rst_n = 1'b0;
+    hold = meet_start;
+    apb_poll(STATUS, STATUS_CORE_RESET, STATUS_CORE_RESET, rdata);
+    sent = meet_start;
+    starts_seen = 0;
+    frame_start_taken = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    apb_poll(STATUS, STATUS_CORE_RESET | STATUS_IDLE | STATUS_FRAME_OPEN, STATUS_IDLE, rdata);
+    apb_check(BIST_RESULT, 32'h0, "after a core reset");
   endtask
 
   task automatic memory_test(output logic [31:0] rdata);
