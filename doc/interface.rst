@@ -43,7 +43,7 @@ Stream handshakes
 
 Both streams follow the usual valid/ready rules. A beat is transferred on a rising ``clk`` edge at which valid and ready are high. Once ``dec_valid`` is high, it and ``dec_data`` stay unchanged until the beat is transferred, whatever ``dec_ready`` does, so the entropy coder may hold ``dec_ready`` low for any time. The unit then stops taking residuals when its buffers fill, and loses nothing. ``res_valid`` may be raised with or without ``res_ready``, and ``res_ready`` may fall without a transfer.
 
-``res_ready`` is low while the unit holds a frame start (see below), while BIST runs, while both residual buffers are in use, while later stages are full (for example with ``dec_ready`` held low), and in reset.
+``res_ready`` is low while the unit holds a frame start (see below), while BIST runs (apart from its first cycles, see Where requests meet), while both residual buffers are in use, while later stages are full (for example with ``dec_ready`` held low), and in reset.
 
 APB registers
 -------------
@@ -83,11 +83,11 @@ snapshot access while the tables are being rebuilt    waits (``apb_pready`` low)
 snapshot access while BIST runs                       completes with ``apb_pslverr`` and no effect
 snapshot access while the core is in reset            completes with ``apb_pslverr`` and no effect
 core reset during a snapshot access                   completes normally if the ``clk`` side performed it before the reset, otherwise with ``apb_pslverr`` and no effect (see above)
-BIST start, unit idle, no frame open, BIST not busy   accepted when ``COMMIT`` is clear; ``res_ready`` stays low until BIST is done
+BIST start, unit idle, no frame open, BIST not busy   accepted when ``COMMIT`` is clear; ``res_ready`` then stays low until BIST is done, apart from a frame start taken just after the start (see below)
 BIST start with ``COMMIT`` set                        completes with ``apb_pslverr`` and no effect
 BIST start otherwise, or with the core in reset       completes with ``apb_pslverr`` and no effect; traffic is not disturbed
 core reset during a BIST start                        as for a snapshot access
-residual beats while BIST runs                        not accepted until BIST is done
+residual beats while BIST runs                        not accepted until BIST is done, apart from a frame start taken just after the start (see below)
 segment or snapshot write with ``COMMIT`` set         completes with ``apb_pslverr`` at once and no effect, also during a rebuild; the frame start copies the committed values
 segment write with ``COMMIT`` clear                   stored in the shadow; takes effect at the frame start after the next commit
 ``COMMIT`` write of 1 while it is set                 no effect
@@ -100,6 +100,8 @@ APB reset during a snapshot or BIST access            the access is abandoned; a
 decision beat with ``dec_ready`` low                  held unchanged; later blocks wait in the unit
 two APB accesses                                      APB has one access at a time, so there is no conflict
 ====================================================  =================================================================================
+
+The ``clk`` side takes a BIST start in one cycle, and ``res_ready`` still follows the state before the start in that cycle and the next. With no frame open, the only beat the upstream can send then is a frame start. A frame start accepted in those two cycles opens the frame and is held like any frame start with ``COMMIT`` clear. It stays in the unit, unchanged by the memory test, until firmware has written the snapshot and the segments and set ``COMMIT``, and the frame is then decided as usual. Meanwhile ``STATUS`` shows the frame open. A frame start accepted before the cycle in which the start is taken opens the frame first, so the BIST start completes with ``apb_pslverr``.
 
 Reset of one domain alone
 -------------------------
