@@ -140,6 +140,28 @@ every earlier beat has left and then releases it as the start is set up, so that
 after the header has closed the frame. The unit holds the block until its edge beat has been transferred, so the start
 must complete with ``apb_pslverr`` and ``BIST_RESULT`` must read 0.
 
+``test=bist`` ends by playing frame two of ``memory_test`` again, with its start beat offered against a ``BIST_START``
+write while the unit is idle, no frame is open and ``COMMIT`` is clear. The beat is first valid at an offset of 6 to
+14 ``clk`` edges, counted from the first edge of the write's setup phase, and each trial ends with a core reset. The
+outcome at each offset is printed, and the bench requires the three groups below in this order, with a middle group
+as long as the window that Where requests meet (interface) gives.
+
+==========  ==========================================================================================
+offsets     seen at the ports
+==========  ==========================================================================================
+6 to 9      beat accepted at its offset, the write completes with ``apb_pslverr`` and no test runs
+10 and 11   beat accepted at its offset, the write completes normally and ``BIST_RESULT`` reads busy
+12 to 14    ``res_ready`` low until the write has completed and ``BIST_RESULT`` has read busy
+==========  ==========================================================================================
+
+Offset 14 is then run through a whole test. The beat is accepted at edge 2,580, once the test is done, and must not be
+accepted more than 100 cycles before the length of the run's first memory test (2,630 cycles from the write to the
+first read that shows done). Offset 11 is run through a whole test last. ``STATUS`` must show the unit idle, the frame
+open and BIST done, and snapshot word 27 must read 0. Firmware then writes the snapshot and the segments and sets
+``COMMIT`` as in its sequence, and the frame must be decided as the model expects. A scratch fault in the intake that
+lets the memory test clear the held header fails the step with ``read of 008 after BIST with a frame start held:
+expected 00000013, actual 00000012``, followed by the intake's own assertion.
+
 Commit and requests across resets
 ---------------------------------
 
