@@ -242,24 +242,26 @@ during a frame, so only its rebuild remains between the cases.
 run                                   ``clk`` cycles     ``runs/015`` (s)     bench check (s)
 ====================================  =================  ===================  ========================
 ``test=workload``                     43,708             2.9                  2.1
-``test=mixed``                        57,568             2.3 (45,208 cycles)  2.5
-``test=small``                        32,688             1.7                  1.4
+``test=mixed``                        57,568             2.3 (45,208 cycles)  2.6
+``test=small``                        32,688             1.7                  1.3
 ``test=sizes``                        112,788            6.7                  5.3
-``test=segments``                     42,668             1.5 (26,918 cycles)  1.8
-``test=frames``                       72,548             3.7                  3.0
-``test=backpressure``                 22,598             1.1                  0.9
-``test=reset_core``                   51,865             2.0 (43,668 cycles)  2.2
-``test=reset_apb``                    55,808             2.0 (26,918 cycles)  2.3
-``test=bist``                         46,428             2.8 (42,888 cycles)  1.8
-``test=bist_fault``                   23,805             1.2                  1.0
-``test=registers``                    17,685             0.7 (11,245 cycles)  0.6
-total                                 580,157            28.7                 24.9
+``test=segments``                     42,668             1.5 (26,918 cycles)  2.0
+``test=frames``                       72,548             3.7                  3.4
+``test=backpressure``                 22,598             1.1                  1.0
+``test=reset_core``                   51,865             2.0 (43,668 cycles)  2.4
+``test=reset_apb``                    55,808             2.0 (26,918 cycles)  3.0
+``test=bist``                         71,538             2.8 (42,888 cycles)  3.0
+``test=bist_fault``                   23,805             1.2                  1.2
+``test=registers``                    17,685             0.7 (11,245 cycles)  0.7
+total                                 605,267            28.7                 28.1
 ====================================  =================  ===================  ========================
 
 The steps added since ``runs/015`` in ``test=segments``, ``test=reset_core``, ``test=reset_apb``, ``test=bist`` and
-``test=registers`` bring the bench to 580,157 cycles. The bench check is sign-off's ``lock``, ``design``, ``bench``
-and ``coverage`` alone, four runs at a time, while other builds shared the machine. In the mutants-only runs of the
-fourth draw the same twelve runs took 27.5 s (seed 4) and 27.7 s (default draw).
+``test=registers`` bring the bench to 605,267 cycles, of which the frame start offered against a memory-test start adds
+25,110, nearly all in the replay of frame two. The bench check is sign-off's ``lock``, ``design``, ``bench`` and
+``coverage`` alone, four runs at a time, while other builds shared the machine. Before that step, ``lock``,
+``design`` and ``bench`` alone on the same machine gave 27.4 s in all and 2.1 s for ``test=bist``. In the
+mutants-only runs of the fourth draw the same twelve runs took 27.5 s (seed 4) and 27.7 s (default draw).
 
 Sign-off ran them four at a time among its other checks, with a CI run on the same machine, whose own bench check
 took 30.9 s for the same runs. The times vary with the machine's load: in ``runs/016`` they added up to 35.3 s, and
