@@ -215,7 +215,9 @@ offset     BIST start                                                snapshot wr
 
 The snapshot write takes effect from two offsets earlier than the BIST start, and both complete normally from the
 same offset, so the late window of the write is two offsets longer. No access had a partial effect, and none was
-performed after the reset.
+performed after the reset. The trials run at one phase of ``pclk`` against ``clk``, and they do not reach
+an answer that the core side gives in the cycle in which it sees its reset: with the register block's rule for that
+case taken out in a scratch copy, every outcome in the table stays the same. That case is not checked.
 
 Three faults planted in a scratch copy of the register block show what the two steps catch, and the steps as they
 were before passed all three. With the copy of the shadows skipped at a frame start whose previous clear found the
