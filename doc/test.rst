@@ -269,26 +269,28 @@ taken. In the runs that play two cases, the next case's first group of writes go
 beats are released and ``COMMIT`` reads 0, as firmware writes the next frame's settings during a frame, so only its
 rebuild remains between the cases.
 
-====================================  =================
-run                                   ``clk`` cycles
-====================================  =================
-``test=workload``                     43,708
-``test=mixed``                        57,568
-``test=small``                        47,918
-``test=sizes``                        112,788
-``test=segments``                     42,668
-``test=frames``                       72,548
-``test=backpressure``                 22,598
-``test=reset_core``                   70,855
-``test=reset_apb``                    55,788
-``test=bist``                         71,538
-``test=bist_fault``                   23,805
-``test=registers``                    17,685
-total                                 639,467
-====================================  =================
+====================================  =================  ==========
+run                                   ``clk`` cycles     time (s)
+====================================  =================  ==========
+``test=workload``                     43,708             3.4
+``test=mixed``                        57,568             4.1
+``test=small``                        47,918             3.4
+``test=sizes``                        112,788            5.7
+``test=segments``                     42,668             2.5
+``test=frames``                       72,548             3.9
+``test=backpressure``                 22,598             1.5
+``test=reset_core``                   70,855             3.6
+``test=reset_apb``                    55,788             2.6
+``test=bist``                         71,538             3.9
+``test=bist_fault``                   23,805             1.1
+``test=registers``                    17,685             1.1
+total                                 639,467            36.7
+====================================  =================  ==========
 
-The workload's steady window covers six superblocks after the first (19,101 to 43,582 ns), as the specification
-asks. The times vary with the machine's load by up to about 40%, so the bench keeps each added step short.
+The times are the simulator's wall time of each run in the bench check of ``runs/026``, taken while a whole
+sign-off run and two mutant runs shared the machine. The times vary
+with the load by up to about 40%, so the bench keeps each added step short. The workload's steady window
+covers six superblocks after the first (19,101 to 43,582 ns), as the specification asks.
 
 Mutants
 -------
@@ -322,9 +324,10 @@ A mutants-only run of the default draw with the same bench caught 30 of 30 and 1
 one left being the quantizer survivor above.
 
 The third draw (``--seed 3``) of the release run left five survivors. The steps above catch three of them, and
-the case ``chroma_heavy``, which ``test=small`` plays first, catches a fourth. In a mutants-only run with seed 3 on
-this bench the draw scored 96.7% (29 of 30, two more proved equivalent) and 100% of the control mutants (20 of 20).
-The score of the default draw on this bench is still to be recorded.
+the case ``chroma_heavy``, which ``test=small`` plays first, catches a fourth. In the mutants-only run with seed 3 of
+``runs/026`` the draw scored 96.7% (29 of 30, two more proved equivalent) and 100% of the control mutants (20 of 20).
+In the bench check of ``runs/026`` the default draw scored 100% (30 of 30) and 95% of the control mutants (19 of
+20), the one left being the quantizer survivor above.
 
 =======  =============================================================  ===============================================
 mutant   change                                                         caught by
@@ -381,11 +384,11 @@ keeps the rules was found that shows it. It stays listed as a survivor.
 The fourth draw (``--seed 4``) of the release run of Release 1.2 scored 93.3% (28 of 30, one more proved
 equivalent, two set aside by sign-off's rule and redrawn) and 90% of the control mutants (18 of 20, two more proved
 equivalent). The current bench catches mutant 90. The other three cannot change any output, so no bench step can
-catch them, and sign-off's equivalence proof of each ran out of its time limit, which leaves them survivors. In a
-mutants-only run with seed 4 on this bench the draw scored 93.3% (28 of 30, one more proved equivalent, two set
-aside) and 95% of the control mutants (19 of 20, two more proved equivalent), with 5, 11 and 103 left. A
-mutants-only run of the default draw caught 30 of 30 and 19 of 20 control mutants, the one left being the
-quantizer survivor above.
+catch them, and sign-off's equivalence proof of each ran out of its time limit, which leaves them survivors. In the
+mutants-only run with seed 4 of ``runs/026`` the draw scored 93.3% (28 of 30, one more proved equivalent, two set
+aside) and 95% of the control mutants (19 of 20, two more proved equivalent), with 5, 11 and 103 left. The
+default draw in ``runs/026`` caught 30 of 30 and 19 of 20 control mutants, the one left being the quantizer
+survivor above.
 
 =======  ====================================================================  ===========================================
 mutant   change                                                                caught by
@@ -435,3 +438,9 @@ output into a signature at each edge of its clock. The signatures of each run we
 in a scratch copy of the RTL found, in all twelve runs, no cycle in which a table's functional port was enabled in
 test mode, in which the high-byte flag was set without the valid flag, or in which a sequencer's count had bit 1
 set on a last step.
+
+The fifth draw (``--seed 5``) of the release run of Release 1.3 (``runs/025``, on the bench before the frame start
+offered against a memory-test start was added) scored 86.7% (26 of 30) and 80% of the control mutants (16 of 20). It
+left eight survivors, which ``runs/025`` lists. Mutant 97 is mutant 11 of the fourth draw in lane 1's table wrapper
+and cannot change an output for the reason given above. The other seven have not been analysed, and no step of the
+bench catches them yet.

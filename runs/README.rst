@@ -30,4 +30,6 @@ no.  date        RTL                                     stage reached        WN
 022  2026-12-22  release 1.2 (7f22319), clean build      release sign-off     +0.0154   0         +0.0099    0         0      148,900   ``022-release-1.2.rst``
 023  2026-12-22  handshake and skip fixes (eaf40d8)      sign-off, stopped    +0.0180   0         +0.0101    0         -      149,627   ``023-record-run-handshakes-and-skip.rst``
 024  2026-12-22  shift-mode resets (26fc949), clean      whole sign-off       +0.0296   0         +0.0087    0         0      149,627   ``024-record-run-scan-enable-timed.rst``
+025  2026-12-23  release 1.3 (9249aae), clean build      release sign-off     +0.0296   0         +0.0087    0         0      149,627   ``025-release-1.3.rst``
+026  2026-12-23  bench of a235df3, layout of 025          bench and mutants    -         -         -          -         -      -         ``026-bench-checks-after-release-1.3.rst``
 ===  ==========  ======================================  ===================  ========  ========  =========  ========  =====  ========  ========================================
